@@ -70,9 +70,10 @@ include scripts/checks.mk
 OWN_CHECKS_SCAN = check-scan check-scan-fault
 include scripts/scan.mk
 include scripts/signoff.mk
+include flow/handoff.mk
 
 # OWN CHECKS
-checks: check-startup check-startup-fault check-latency check-latency-fault
+checks: check-startup check-startup-fault check-latency check-latency-fault check-handoff-fault
 
 # CI
 test: model-test sim checks signoff-bench ci-flow

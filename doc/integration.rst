@@ -25,8 +25,9 @@ Pins are placed by script in bus order, least significant bit first from the
 south on the west and east edges and from the west on the north and south
 edges. West and east pins are on M4 and M6, north and south pins on M5 and M7.
 ``axi_rdata[255:0]`` lies over the west half of the bank row and
-``axi_rdata[511:256]`` over the east half. The pin order file written by the
-flow (``make views``) is the reference for the attention-core top.
+``axi_rdata[511:256]`` over the east half. The abstract LEF written by
+``make handoff`` (see Hand-off views) gives every pin's position for the
+attention-core top.
 
 Port budgets
 ------------
@@ -85,6 +86,89 @@ What the parent provides
   drop is counted against the specification's 3% per rail; the parent's grid
   adds to it.
 * Routing above the macro is blocked on M1 to M7. M8 and above are free.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for the attention-core top into
+``build/flow/handoff/``. It reads the final database (``6_final.odb``) and the
+final results next to it, and it never starts a stage of the flow. When one of
+its sources is missing, the target names it and stops.
+
+======================= ============================================================
+file                    contents
+======================= ============================================================
+``omsk_kvg.gds``        layout, a copy of ``6_final.gds`` (streamed from the final DEF)
+``omsk_kvg.v``          netlist, a copy of ``6_final.v``, without supply ports
+``omsk_kvg.spef``       parasitics extracted by the final stage, a copy of ``6_final.spef``
+``omsk_kvg.lef``        abstract for placement and routing of the parent
+``omsk_kvg_ss.lib``     timing model at SS (0.63 V, 100 C)
+``omsk_kvg_ff.lib``     timing model at FF (0.77 V, 0 C)
+``omsk_kvg_func.sdc``   constraints of the functional mode
+``omsk_kvg_shift.sdc``  constraints of scan shift
+======================= ============================================================
+
+Abstract
+~~~~~~~~
+
+The LEF is written by ``write_abstract_lef`` with the occupied layers bloated.
+It has the pins where the flow placed them, VDD and VSS on the M7 straps, and
+one obstruction over the whole outline on every layer that the block uses (M1
+to M7 and the Vt implant layers).
+
+Timing models
+~~~~~~~~~~~~~
+
+The Liberty views are written by ``write_timing_model`` in the functional mode,
+with the clocks propagated and the final SPEF read, so the clock pins carry
+the insertion delay of the macro's own tree.
+
+* Each corner is written in an OpenROAD session of its own, with only that
+  corner's libraries loaded. With both corners loaded, the FF view gets the SS
+  clock-to-output arcs, and hold at the parent looks better than it is.
+* The model is written from a copy of the SDC without ``set_driving_cell``.
+  The tool counts the input ports' driving cell into every arc, the clock
+  ports included, and the parent times its own drivers on top of that.
+* ``write_timing_model`` lists VDD and VSS as signal inputs without timing. The
+  script rewrites them as ``pg_pin`` groups with a ``voltage_map`` at the
+  corner's nominal voltage.
+* The ``area`` attribute is the tool's sum of the cell and macro areas. The
+  outline is the ``SIZE`` of the LEF.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC views are written by OpenSTA's ``write_sdc`` after the project's SDC
+has been read on the final database with the clock tree built, once with
+``SIGNOFF_MODE=func`` and once with ``SIGNOFF_MODE=shift``. They are not copies
+of the project's SDC. Every constraint is resolved to ports, pins and clocks,
+so the files need none of the procedures that the project's SDC sources. Note
+that the port delays count from the clock pin of a port register
+(``-reference_pin``), so the files name instances of ``omsk_kvg.v`` and go
+with that netlist. They keep the BUFx4 driving cell and the 3 fF load of the
+block-level analysis.
+
+Checks
+~~~~~~
+
+``make handoff`` ends with ``make check-handoff``, which fails unless the views
+agree:
+
+* the LEF signal pins and the pins of both Liberty views are the same set, with
+  the same directions,
+* the LEF supply pins are ``pg_pin`` groups of the right type in both Liberty
+  views,
+* every port of the netlist's top module is in the LEF and in both Liberty
+  views, with the same direction.
+
+``make check-handoff-fault`` runs the check on the mismatched views in
+``tests/cases/handoff_mismatch``, which must fail on each of their four faults.
+
+The scripts can be tried on an earlier database, for example
+``make handoff HANDOFF_ODB=build/flow/results/4_1_cts.odb HANDOFF_COPIES=v
+HANDOFF_NETLIST=NETLIST.v`` with a netlist written from that database. Without
+a SPEF the timing models use placement estimates, and their log says so.
+Such views serve to try the scripts and are not handed off.
 
 Scan chains
 -----------

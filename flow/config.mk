@@ -36,7 +36,7 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_registers.tcl
 # overwrites DONT_USE_CELLS, so flow.mk passes this list on make's command line.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-export NUM_CORES = 8
+export NUM_CORES = 14
 export SKIP_REPORT_METRICS = 1
 
 # LIBRARIES FOR THE OWN STAGES
@@ -48,6 +48,7 @@ export CELL_LEFS = $(foreach vt,$(VT_TAGS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)
 export SLOW_LIB_FILES = $(foreach vt,$(VT_TAGS),$(foreach name,$(LIB_NAMES),$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(subst @,$(vt)VT_SS,$(name)))) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(foreach vt,$(VT_TAGS),$(foreach name,$(LIB_NAMES),$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(subst @,$(vt)VT_FF,$(name)))) $(ADDITIONAL_LIBS)
 export RC_FILE = $(ASAP7_DIR)/setRC.tcl
+export RCX_RULES = $(ASAP7_DIR)/rcx_patterns.rules
 export STAGE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # FLOORPLAN
@@ -104,15 +105,20 @@ export CTS_WIRE_LAYER = M5
 export CTS_HOLD_MARGIN = 10               # ps, on top of the SDC's hold uncertainty
 
 # GLOBAL ROUTE
-# M2 and M3 keep more room for pin access. The layers above carry mostly through-routes.
-export GRT_LAYER_ADJUSTMENTS = M2:0.3 M3:0.25 M4:0.15 M5:0.15 M6:0.15 M7:0.15
+# M2 and M3 keep room for pin access. With 0.3 and 0.25 they carried 37% and 31% of
+# their routes against 10% on M5 and 1% on M7, and the detailed route's faults lay there.
+export GRT_LAYER_ADJUSTMENTS = M2:0.55 M3:0.45 M4:0.2 M5:0.15 M6:0.15 M7:0.15
 export GRT_CONGESTION_ITERATIONS = 30
 export GRT_HOLD_MARGIN = 5                # ps
+
+# FILL
+# Placed after global route, ahead of the detailed route. Each Vt flavour has its own
+# fill, so that a gap takes the implant of its neighbours.
+FILL_MASTERS = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_MASTERS)))
 
 # DETAILED ROUTE
 export DRT_END_ITERATION = 64
 
 # ECO
 export ECO_HOLD_MARGIN = 3                # ps
-export FILL_CELLS = DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -34,6 +34,7 @@ puts "Before the ECO:\n[join $before \n]"
 # REPAIR
 # Setup and hold are repaired on extracted parasitics. Only new, resized and moved cells
 # lose their wires, and the router completes them around the rest.
+# Fill cells make room for the repair and are put back around it.
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -41,12 +42,17 @@ foreach inst [$block getInsts] {
 set changed 0
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   global_route -start_incremental
+  remove_fillers
   repair_timing -setup -skip_last_gasp
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
+  filler_placement $::env(FILL_CELLS)
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
     if {[dict exists $placed $name]
         && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       continue

@@ -36,6 +36,11 @@ repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_grt_congestion.rpt
+
+# FILL
+# Decap and filler cells go in ahead of detailed routing, because decap cells carry M1
+# shapes that wires routed before them could break spacing to.
+filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 check_macros
 global_connect
@@ -44,7 +49,12 @@ save_stage 5_1_grt
 
 # REPORTS
 estimate_parasitics -global_routing
-set end_count [llength [$block getInsts]]
+set end_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    incr end_count
+  }
+}
 set overflow_cells 0
 if {[file exists $::env(REPORTS_DIR)/5_grt_congestion.rpt]} {
   set overflow_cells [llength [regexp -all -inline {violation type} [exec cat $::env(REPORTS_DIR)/5_grt_congestion.rpt]]]

@@ -1,0 +1,118 @@
+HANDOFF_DIR = $(FLOW_BUILD)/handoff
+HANDOFF_WORK = $(OBJECTS_DIR)/handoff
+HANDOFF_ODB ?= $(RESULTS_DIR)/6_final.odb
+HANDOFF_GDS ?= $(FINAL_GDS)
+HANDOFF_NETLIST ?= $(RESULTS_DIR)/6_final.v
+HANDOFF_SPEF ?= $(RESULTS_DIR)/6_final.spef
+HANDOFF_THREADS ?= 4
+HANDOFF_OPENROAD = NUM_CORES=$(HANDOFF_THREADS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_FAULT = tests/cases/handoff_mismatch
+
+# Views copied from the results. A trial on an earlier database leaves out the ones whose
+# source does not exist yet (HANDOFF_COPIES='v').
+HANDOFF_COPIES = gds v spef
+HANDOFF_SOURCE_gds = $(HANDOFF_GDS)
+HANDOFF_SOURCE_v = $(HANDOFF_NETLIST)
+HANDOFF_SOURCE_spef = $(HANDOFF_SPEF)
+
+HANDOFF_STEM = $(HANDOFF_DIR)/$(DESIGN_NAME)
+HANDOFF_VIEWS = $(foreach view,$(HANDOFF_COPIES),$(HANDOFF_STEM).$(view)) $(HANDOFF_STEM).lef \
+  $(HANDOFF_STEM)_ss.lib $(HANDOFF_STEM)_ff.lib $(HANDOFF_STEM)_func.sdc $(HANDOFF_STEM)_shift.sdc
+
+.PHONY: handoff check-handoff check-handoff-fault
+
+handoff: $(HANDOFF_VIEWS) check-handoff
+
+# The flow's results are not prerequisites of the views, so that the hand-off never starts
+# a stage. Their sizes and times are kept in a file that changes only with them, and a
+# missing one stops the target.
+HANDOFF_SOURCES = $(HANDOFF_ODB) $(foreach view,$(HANDOFF_COPIES),$(HANDOFF_SOURCE_$(view)))
+HANDOFF_STAMP = $(HANDOFF_WORK)/sources.txt
+
+$(HANDOFF_STAMP): FORCE
+	@mkdir -p $(HANDOFF_WORK)
+	@missing=0; for file in $(HANDOFF_SOURCES); do \
+	  test -f $$file || { echo "handoff: $$file is missing"; missing=1; }; \
+	done; exit $$missing
+	@stat -c '%n %s %Y' $(HANDOFF_SOURCES) | cmp -s - $@ || stat -c '%n %s %Y' $(HANDOFF_SOURCES) > $@
+
+# COPIES
+$(HANDOFF_STEM).gds: $(HANDOFF_STAMP)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_GDS) $@
+
+$(HANDOFF_STEM).v: $(HANDOFF_STAMP)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_NETLIST) $@
+
+$(HANDOFF_STEM).spef: $(HANDOFF_STAMP)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_SPEF) $@
+
+# ABSTRACT
+$(HANDOFF_STEM).lef: $(HANDOFF_STAMP) $(STAGE_SCRIPTS)/handoff_lef.tcl
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_LEF=$@ $(HANDOFF_OPENROAD) $(STAGE_SCRIPTS)/handoff_lef.tcl \
+	  > $(LOG_DIR)/handoff_lef.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_lef.log; rm -f $@; exit 1; }
+
+# CONSTRAINTS
+# Written by OpenSTA from the project's SDC, read with the clock tree built, so every
+# object is resolved and the file needs none of the procedures that the SDC sources.
+$(HANDOFF_STEM)_%.sdc: $(HANDOFF_STAMP) $(SDC_FILE) $(STAGE_SCRIPTS)/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	SIGNOFF_MODE=$* HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$@ $(HANDOFF_OPENROAD) $(STAGE_SCRIPTS)/handoff_sdc.tcl \
+	  > $(LOG_DIR)/handoff_sdc_$*.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_sdc_$*.log; rm -f $@; exit 1; }
+
+# TIMING MODELS
+# write_timing_model counts the input ports' driving cell into every arc, the clock ports'
+# included, and the parent then times its own drivers on top. The models are therefore
+# written from a copy of the SDC without set_driving_cell, and the copy must have no such
+# line left.
+$(HANDOFF_WORK)/$(DESIGN_NAME)_undriven.sdc: $(SDC_FILE)
+	@mkdir -p $(HANDOFF_WORK)
+	grep -v '^set_driving_cell ' $(SDC_FILE) > $@
+	@grep -q '^set_driving_cell ' $(SDC_FILE) && ! grep -q 'set_driving_cell' $@ \
+	  || { echo "handoff: set_driving_cell not removed from $@"; rm -f $@; exit 1; }
+
+HANDOFF_LIB_FILES_ss = $(SLOW_LIB_FILES)
+HANDOFF_LIB_FILES_ff = $(FAST_LIB_FILES)
+
+$(HANDOFF_STEM)_%.lib: $(HANDOFF_STAMP) $(HANDOFF_WORK)/$(DESIGN_NAME)_undriven.sdc \
+  $(STAGE_SCRIPTS)/handoff_lib.tcl
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	SIGNOFF_MODE=func SDC_FILE=$(HANDOFF_WORK)/$(DESIGN_NAME)_undriven.sdc HANDOFF_ODB=$(HANDOFF_ODB) \
+	  HANDOFF_LIB_FILES='$(HANDOFF_LIB_FILES_$*)' HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_LIBRARY=$(DESIGN_NAME)_$* \
+	  HANDOFF_LIB=$@ $(HANDOFF_OPENROAD) $(STAGE_SCRIPTS)/handoff_lib.tcl > $(LOG_DIR)/handoff_lib_$*.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/handoff_lib_$*.log; rm -f $@; exit 1; }
+	@grep '^NOTE' $(LOG_DIR)/handoff_lib_$*.log
+
+# AGREEMENT OF THE VIEWS
+check-handoff: $(HANDOFF_STEM).lef $(HANDOFF_STEM)_ss.lib $(HANDOFF_STEM)_ff.lib $(HANDOFF_STEM).v
+	$(PYTHON) scripts/check_handoff.py --cell $(DESIGN_NAME) --lef $(HANDOFF_STEM).lef \
+	  --liberty $(HANDOFF_STEM)_ss.lib $(HANDOFF_STEM)_ff.lib --netlist $(HANDOFF_STEM).v
+
+# The mismatched views have four faults: cmd_data[3] is missing from the Liberty bus,
+# out_valid is an input there, VSS is a signal pin there instead of a pg_pin, and scan_en
+# is in the netlist alone. Each must be found, in every view that it touches, and nothing
+# else.
+HANDOFF_FAULT_LINES = \
+  'FAIL ports: 1 LEF port not in $(DESIGN_NAME)_ss (cmd_data[3])' \
+  'FAIL direction: out_valid is output in LEF and input in $(DESIGN_NAME)_ss' \
+  'FAIL ports: 1 $(DESIGN_NAME)_ss port not in LEF (VSS)' \
+  'FAIL ports: 2 netlist ports not in $(DESIGN_NAME)_ss (cmd_data[3] scan_en)' \
+  'FAIL direction: out_valid is output in netlist and input in $(DESIGN_NAME)_ss' \
+  'FAIL supplies: VSS is primary_ground in LEF and no pg_pin in $(DESIGN_NAME)_ss' \
+  'FAIL ports: 1 netlist port not in LEF (scan_en)'
+
+check-handoff-fault:
+	@mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/check_handoff.py --cell $(DESIGN_NAME) --lef $(HANDOFF_FAULT)/$(DESIGN_NAME).lef \
+	  --liberty $(HANDOFF_FAULT)/$(DESIGN_NAME).lib --netlist $(HANDOFF_FAULT)/$(DESIGN_NAME).v \
+	  > $(HANDOFF_WORK)/check_fault.txt 2>&1; \
+	  status=$$?; cat $(HANDOFF_WORK)/check_fault.txt; \
+	  printf '%s\n' $(HANDOFF_FAULT_LINES) > $(HANDOFF_WORK)/check_fault_expected.txt; \
+	  if [ $$status -eq 1 ] && grep '^FAIL' $(HANDOFF_WORK)/check_fault.txt | cmp -s - $(HANDOFF_WORK)/check_fault_expected.txt; then \
+	    echo "check-handoff-fault: the mismatched views failed on their four faults, as they must"; \
+	  else \
+	    echo "check-handoff-fault: the mismatched views were not failed as expected (status $$status)"; exit 1; \
+	  fi

@@ -1,0 +1,4 @@
+source [file join [file dirname [info script]] stage.tcl]
+
+read_db $::env(HANDOFF_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
