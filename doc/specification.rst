@@ -457,7 +457,10 @@ The clock tree is built from ``BUFx12`` with clock wires estimated on M5. The
 SRAM clock pins are taken off the net before the tree is built and put on the
 nearest register leaf afterwards, because the tree builder would otherwise
 clock them on a short tree of their own, well ahead of their registers. Nets of
-the tree that drive only tree cells get a rule of double width and spacing. The
+the tree that drive only tree cells get a rule of double spacing at the default
+width. Double width was tried and left out, because the router could not join
+the wide wires to the buffer pins with plain rectangles (M2 to M5 rect-only
+rule). The
 tree builder balances the ten clock gates, and the flow reports the arrival of
 each gate's registers against the ungated ones.
 

@@ -142,9 +142,11 @@ optimize_mirroring
 check_placement -verbose
 
 # TRUNK RULE
-# Nets of the tree that drive only tree cells get double width and spacing. Leaf nets
-# keep the default rule, which the pin access of the registers needs.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Nets of the tree that drive only tree cells get double spacing. Leaf nets keep the
+# default rule, which the pin access of the registers needs. Double width is left out,
+# because the router could not join the wide wires to the buffers' pins and vias with
+# plain rectangles, and the rect-only faults of those nets did not converge.
+create_ndr -name clock_trunk -spacing {*2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [$block getNets] {
@@ -184,7 +186,7 @@ set summary [list \
   [format "hold endpoints failing: %d" [sta::endpoint_violation_count min]] \
   [format "tree buffers: %d, repair cells: %d, instances: %d" \
     [expr {$tree_count - $start_count}] [expr {$end_count - $balanced_count}] $end_count] \
-  "trunk nets with the double rule: $trunk_nets"]
+  "trunk nets with double spacing: $trunk_nets"]
 foreach clock {core_clk apb_clk} {
   foreach corner {ss ff} {
     lappend summary [format "%s mean register arrival at %s: %.1f ps" $clock [string toupper $corner] \
