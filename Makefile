@@ -56,12 +56,12 @@ model:
 signoff-bench:
 	signoff run signoff/omsk_kvg.toml --only lock,design,bench,coverage,mutants,goals
 
-# Every stage to GDS, the project's own checks and the whole sign-off run. Both parts
+# Every stage to GDS, the project's own checks, the hand-off views and the whole sign-off run. Both parts
 # always run, and the target fails when either fails. The sign-off run has a line of its
 # own, so that make -n only prints it.
 signoff: gds
 	@mkdir -p $(REPORTS_DIR)
-	-@$(MAKE) --no-print-directory -k own-checks; echo $$? > $(REPORTS_DIR)/own_checks_status.txt
+	-@$(MAKE) --no-print-directory -k own-checks handoff; echo $$? > $(REPORTS_DIR)/own_checks_status.txt
 	signoff run signoff/omsk_kvg.toml; run=$$?; own=$$(cat $(REPORTS_DIR)/own_checks_status.txt); \
 	  echo "own checks: status $$own, sign-off run: status $$run"; exit $$((own || run))
 

@@ -115,8 +115,9 @@ $(ROUTE_ODB): $(GRT_ODB) $(STAGE_SCRIPTS)/route.tcl $(STAGE_COMMON)
 
 eco: $(ECO_ODB)
 
-$(ECO_ODB): $(ROUTE_ODB) $(STAGE_SCRIPTS)/eco.tcl $(STAGE_COMMON)
+$(ECO_ODB): $(ROUTE_ODB) $(STAGE_SCRIPTS)/extract.tcl $(STAGE_SCRIPTS)/eco.tcl $(STAGE_COMMON)
 	@mkdir -p $(OBJECTS_DIR)
+	$(call run_stage,extract,5_3_extract)
 	$(call run_stage,eco,5_3_eco)
 
 fill: $(FILL_ODB)

@@ -134,6 +134,9 @@ if {$mode ne "shift"} {
   # The two clocks are asynchronous in functional mode, so the crossing has no hold
   # relation. The tester runs both from one source in shift mode, where the chain
   # through the lockup latch is timed as a synchronous path.
-  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 }
+# No chain crosses from apb_clk to core_clk. In shift mode the core_clk flops that apb_clk
+# flops feed take their scan input, or are synchronizer first stages outside the chains
+# whose value the shift never reads, so that direction has no hold relation in any mode.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]

@@ -6,11 +6,8 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# EXTRACTION
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/$name.spef
+# PARASITICS
+proc read_parasitics {name} {
   foreach corner {ss ff} {
     read_spef -corner $corner $::env(OBJECTS_DIR)/$name.spef
   }
@@ -27,7 +24,7 @@ proc slack_summary {} {
     [format "hold endpoints failing: %d" [sta::endpoint_violation_count min]]]
 }
 
-extract 5_2_route
+read_parasitics 5_2_route
 set before [slack_summary]
 puts "Before the ECO:\n[join $before \n]"
 
@@ -74,7 +71,6 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
   puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets routed again"
-  extract 5_3_eco
 }
 check_placement -verbose
 global_connect
@@ -82,6 +78,13 @@ check_supplies
 save_stage 5_3_eco
 
 # REPORTS
+# A repaired layout is extracted only after it is saved, which keeps the router's patches.
+if {$changed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/5_3_eco.spef
+  read_parasitics 5_3_eco
+}
 set after [slack_summary]
 set report [open $::env(REPORTS_DIR)/5_eco_summary.txt w]
 puts $report "Before the ECO:\n[join $before \n]\n\nAfter the ECO ($changed cells new, resized or moved):\n[join $after \n]"
