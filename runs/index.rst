@@ -23,12 +23,18 @@ r05   8cc5cab    16      detail rt.   n/a       n/a        n/a        0         
 r06   0e58f13    16      placement    +1.0      0.0        +11.9      n/a        n/a    12,539        r06_frozen_rtl_to_global_route.rst
 r06   0e58f13    16      clock tree   +1.8      0.0        -0.6 FF    n/a        n/a    n/a           r06_frozen_rtl_to_global_route.rst
 r06   0e58f13    16      global rt.   +0.5      0.0        +5.1 FF    0          n/a    n/a           r06_frozen_rtl_to_global_route.rst
+r07   90ad145    16      placement    +1.0      0.0        +11.9      n/a        n/a    12,539        r07_routed_layout_and_signoff.rst
+r07   90ad145    16      clock tree   +1.6      0.0        -1.7 FF    n/a        n/a    n/a           r07_routed_layout_and_signoff.rst
+r07   90ad145    16      global rt.   +0.1      0.0        +4.3 FF    0          n/a    n/a           r07_routed_layout_and_signoff.rst
+r07   90ad145    16      detail rt.   +12.0     0.0        +1.9 FF    0          0      13,813        r07_routed_layout_and_signoff.rst
 ===== ========== ======= ============ ========= ========== ========== ========== ====== ============= =========================
 
 Area is the standard-cell area without macros (11,938 um2 for the ten
 macros). Hold is at SS up to placement and at FF from the clock tree on. The
 detailed route of r05 was stopped after two of its iterations, so its DRC
-count is the router's own after the second. The global route of r04 ran without overflow iterations, because with them it had
+count is the router's own after the second. r07's detailed-route row gives the
+flow's slacks on its own extraction of the routed layout, and the router's
+violation count; the sign-off run's figures are in its record. The global route of r04 ran without overflow iterations, because with them it had
 not converged after half an hour; it is no basis for detailed routing.
 
 The crossbar report (``make check-crossbar``: global-route overflow and wire
@@ -41,4 +47,5 @@ run   crossbar report
 r04   3,109 nets, 167,919 um, 1,179 overflow in 891 gcells (no extra iterations)
 r05   3,113 nets, 173,124 um, no overflow
 r06   3,104 nets, 169,513 um, no overflow
+r07   3,104 nets, 179,907 um, no overflow (global route of the finished layout)
 ===== ====================================================================

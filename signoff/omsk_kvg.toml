@@ -43,6 +43,14 @@ modes = ["shift"]
 input_ns = [0.0, 0.38]
 output_ns = [0.0, 0.38]
 
+# The tester's scan ports keep 40% of the core_clk period each way in the functional
+# mode too, where scan_en holds the chains still.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3772]
+output_ns = [0.0, 0.3772]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -8,43 +8,44 @@ array, runs an online softmax, and streams BF16 probabilities and rescale
 factors south with the V vectors. The macro is one flat ASAP7 block at
 1.06 GHz (943 ps) with ten SRAM macros.
 
-![placed layout](runs/images/r05_placed.png)
+![routed layout](runs/images/r07_routed.png)
 
 ## Status
 
-The design is not signed off. The figures below come from run r05 (flow of
-commit 8cc5cab, RTL of 32d2b7e) and the bench at `LANES = 16`. r05 reached
-detailed routing, which did not finish; no GDS and no whole sign-off run exist
-yet.
+The design is not signed off. Run r07 (flow of commit e72f64f, RTL of
+32d2b7e, frozen at 76f767b) took it to a routed layout and GDS, and the whole
+sign-off run on that GDS ended SIGNOFF FAIL, with 26 checks passed and two
+failed: electrical (slew on the pass-through nets) and sdc (the scan ports'
+functional-mode budget, which the sign-off configuration now lists). Both stand
+in `signoff/pending` with their figures. The bench runs at `LANES = 16`.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 943 ps at SS, setup | +0.3 ps at global route, propagated clocks, 5% derates | run r05 |
-| hold at SS and FF | FF +5.0 ps, SS +14.5 ps at global route | run r05 |
-| routing on M2 to M7 | global route without overflow; detailed route stopped at 9,160 violations after two iterations | run r05 |
+| core clock 943 ps at SS, setup and hold in both modes at every corner | setup +12.0 ps at SS, hold +1.9 ps at FF, on extracted parasitics with 5% OCV | sign-off run of r07 |
+| routing on M2 to M7, DRC and LVS | detailed route clean after 8 iterations; routing, drc and lvs pass | run r07, sign-off run |
+| slew, capacitance and fanout | 560 pins over the 320 ps slew limit at SS, 522 of them on the unbuffered pass-through nets (worst 995 ps) | sign-off run of r07, pending |
+| static IR drop within 3% | VDD 0.99%, VSS 0.93% at 115.7 mW (TT, workload) | sign-off run of r07 |
 | sustained 4,096 tokens within 4096 x 128/LANES + 1,800 = 34,568 cycles | 32,833 cycles (overhead 65) | bench `workload`, sign-off goal |
 | the same at the memory-latency bound | 32,871 cycles at L = 850 | bench `bound` |
 | the same with beats interleaved over 8 IDs | 32,873 cycles | bench `interleave` |
 | latency at most 20 cycles from the last K read | 18 cycles for every one of 4,096 tokens | `make check-latency` on the workload run |
 | one token every max(4, 128/LANES) cycles | 8 cycles at 16 lanes | bench `workload` output-gap check |
-| about 50,000 cells | 86,052 at synthesis (100,000 is the sign-off bar) | runs r01, r03 |
-| SLVT at most 35% of cells | 17.0% at synthesis | runs r03 |
-| outline 1.6:1 at 48% | 280.37 x 175.23 um, 48.0% | physical check, `make check-utilization` |
-| eight scan chains within 5% | 2,000 to 2,001 flops, every chain shifted in simulation | run r05, `make check-scan` |
-| clock skew and insertion | core_clk registers 337 to 405 ps at SS (spread 67 ps) | run r05, `make check-clock` |
-| crossbar nets | 3,113 nets, 173,124 um, no overflow | run r05, `make check-crossbar` |
-| static IR drop within 3% | not yet measured | |
-| bench, coverage, mutants, gate-level simulation | 10 of 10 runs pass; lines 98.9%, branches 98.5%; mutants 29 of 30 and 18 of 20; gatesim 20 of 20 | partial sign-off run on the r05 global-route database |
+| about 50,000 cells | 87,699 at synthesis, 102,692 routed without fill and taps (100,000 is the sign-off bar at synthesis) | run r07 |
+| SLVT at most 35% of cells | 10.3% of the routed cells | run r07, `make check-vt` |
+| outline 1.6:1 at 48% | 280.37 x 175.50 um, 48.0% | run r07, `make check-utilization` |
+| eight scan chains within 5% | 2,008 to 2,009 flops, every chain shifted in simulation | run r07, `make check-scan` |
+| clock skew and insertion | core_clk registers 372.7 to 444.6 ps at SS (spread 71.9 ps) after the tree | run r07, `make check-clock` |
+| crossbar nets | 3,104 nets, 179,907 um, no overflow | run r07, `make check-crossbar` |
+| bench, coverage, mutants, gate-level simulation | 10 of 10 runs pass; lines 98.9%, branches 98.5%; mutants 29 of 30 and 18 of 20; gatesim 20 of 20 | sign-off run of r07 |
 
-A partial sign-off run on the r05 global-route database passed lock, design,
-bench, coverage, mutants, gatesim, size, equiv, structure, crossings,
-placement, macros, grid and goals, and failed rtl. The rtl check paired
-registers of the unpacked arrays with other RTL bits, because synthesis had
-packed the arrays into wide words and merged equal registers (the port gates
-among them). Commit 76f767b lowers the arrays element by element and keeps
-equal registers apart, and rtl then passed on its netlist (every one of 16,100
-registers proved). r05 predates that commit, so its layout carries the old
-netlist.
+The routed layout has one known fault class. Each of the 560 pass-through
+bits crosses the die as one unbuffered net of about 275 um from an `INVx4`
+beside the west flop, and the wire's resistance sets a slew of up to 995 ps at
+the east flop, which meets setup with 380 ps to spare but breaks the library's
+320 ps limit. A stronger driver does not cure it (an `INVx13` gives 894 ps).
+The cure is a repeater halfway along each net, which needs room in the bank
+row's channels or a route around the row, and is the next layout change. The
+record `runs/r07_routed_layout_and_signoff.rst` has the figures.
 
 RTL freeze: the RTL is frozen at commit 76f767b. It has not changed since
 32d2b7e. Later changes go in as ECOs.
@@ -90,7 +91,8 @@ its run on a deliberately wrong settings file. CI (`.ci/run`) installs what
 these use and calls it.
 
 `make signoff` builds every stage from synthesis to the GDS, runs the
-project's own checks (`make own-checks`) and then the whole sign-off run. The
+project's own checks (`make own-checks`), writes the hand-off views and then
+runs the whole sign-off run. The
 own checks cover what the sign-off command does not measure, and each also runs
 once on a bad input that must fail it:
 
@@ -104,7 +106,10 @@ once on a bad input that must fail it:
 | `check-crossbar` | global-route overflow and wire length of the crossbar nets |
 | `check-physical-stitched` | floorplan, pins and the eight chains on the stitched database |
 | `check-scan` | scan shift simulation of the stitched netlist through every chain |
+| `check-handoff` | the LEF, Liberty and netlist views agree on every pin and direction |
 
 Other targets: `make sim`, `make vectors`, `make model`, `make checks`, and
 each stage: `make synth`, `floorplan`, `global-place`, `place`, `stitch`, `cts`, `grt`,
-`route`, `eco`, `fill`, `final`, `gds`, `early`, `check-physical`, `picture`.
+`route`, `eco`, `fill`, `final`, `gds`, `early`, `check-physical`, `picture`, and
+`handoff` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC by mode, see
+`doc/integration.rst`).
