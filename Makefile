@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 VERILATOR ?= verilator
+SIM_JOBS ?= 8
 SIM_BUILD = build/sim
 RTL_FILES = rtl/kvg_pkg.sv $(filter-out rtl/kvg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS = $(sort $(wildcard tb/models/*.sv))
@@ -31,7 +32,7 @@ vectors:
 # SIMULATION
 $(SIM_BUILD)/Vkvg_tb: $(RTL_FILES) $(SIM_MODELS) $(TB_FILES)
 	@mkdir -p $(SIM_BUILD)
-	$(VERILATOR) --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module kvg_tb \
+	$(VERILATOR) --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module kvg_tb \
 	  -Mdir $(SIM_BUILD)/obj $(SIM_MODELS) $(RTL_FILES) $(TB_FILES) -o ../Vkvg_tb >$(SIM_BUILD)/build.log 2>&1 \
 	  || (tail -40 $(SIM_BUILD)/build.log; exit 1)
 
@@ -53,21 +54,26 @@ model:
 	bash murphi/run.sh build/murphi
 
 # SIGN-OFF
-signoff-bench:
-	signoff run signoff/omsk_kvg.toml --only lock,design,bench,coverage,mutants,goals
+SIGNOFF_CORES ?= 6
 
-# Every stage to GDS, the project's own checks, the hand-off views and the whole sign-off run. Both parts
-# always run, and the target fails when either fails. The sign-off run has a line of its
-# own, so that make -n only prints it.
+signoff-bench:
+	signoff run signoff/omsk_kvg.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/bench
+
+# Every stage to GDS, the project's own checks, the hand-off views and the whole sign-off run,
+# which records its figures in runs/signoff.csv. Both parts always run, and the target fails
+# when either fails. The checks run three at a time. The sign-off run has a line of its own,
+# so that make -n only prints it.
 signoff: gds
 	@mkdir -p $(REPORTS_DIR)
-	-@$(MAKE) --no-print-directory -k own-checks handoff; echo $$? > $(REPORTS_DIR)/own_checks_status.txt
-	signoff run signoff/omsk_kvg.toml; run=$$?; own=$$(cat $(REPORTS_DIR)/own_checks_status.txt); \
+	-@$(MAKE) --no-print-directory -k -j 3 --output-sync=target own-checks handoff hold-report; \
+	  echo $$? > $(REPORTS_DIR)/own_checks_status.txt
+	signoff run signoff/omsk_kvg.toml --record; run=$$?; own=$$(cat $(REPORTS_DIR)/own_checks_status.txt); \
 	  echo "own checks: status $$own, sign-off run: status $$run"; exit $$((own || run))
 
 include flow/flow.mk
 include scripts/checks.mk
-OWN_CHECKS_SCAN = check-scan check-scan-fault
+OWN_CHECKS_SCAN = check-scan check-scan-fault check-scan-final
 include scripts/scan.mk
 include scripts/signoff.mk
 include flow/handoff.mk
@@ -76,8 +82,60 @@ include flow/handoff.mk
 checks: check-startup check-startup-fault check-latency check-latency-fault check-handoff-fault
 
 # CI
-test: model-test sim checks signoff-bench ci-flow
+# The parts run side by side, each with its own log in build/ci and a pinned share of the
+# 15 cores. What reads the global placement starts once the flow has written it, and takes
+# the flow's share: 4 cores for the early run, the longest of them, and 1 each for the
+# physical check and the goals.
+CI_BUILD = build/ci
+CI_SIGNOFF_CORES ?= 6
+CI_TEST_CORES ?= 3
+CI_FLOW_CORES ?= 6
+CI_EARLY_CORES ?= 4
+CI_PARTS = function tests place early physical goals
 
-# CI takes the flow through global placement, and judges that database.
+.PHONY: ci-early signoff-goals
+
+# Runs the make goals $(2) as part $(1), and keeps its status and time.
+ci_part = { start=$$(date +%s); echo "$(1): started"; \
+  $(MAKE) --no-print-directory $(2) > $(CI_BUILD)/$(1).log 2>&1; \
+  echo "$$? $$(($$(date +%s) - start))" > $(CI_BUILD)/$(1).status; echo "$(1): finished"; }
+
+test:
+	@rm -rf $(CI_BUILD)
+	@mkdir -p $(CI_BUILD)
+	@date +%s > $(CI_BUILD)/start
+	@$(call ci_part,function,signoff-bench SIGNOFF_CORES=$(CI_SIGNOFF_CORES)) & \
+	  $(call ci_part,tests,model-test sim checks SIM_JOBS=$(CI_TEST_CORES)) & \
+	  { $(call ci_part,place,global-place NUM_CORES=$(CI_FLOW_CORES)); \
+	    if grep -q '^0 ' $(CI_BUILD)/place.status; then \
+	      $(call ci_part,early,ci-early SIGNOFF_CORES=$(CI_EARLY_CORES)) & \
+	      $(call ci_part,physical,check-physical check-physical-fault EARLY_ODB=$(GLOBAL_ODB) NUM_CORES=1) & \
+	      $(call ci_part,goals,signoff-goals SIGNOFF_CORES=1) & \
+	      wait; \
+	    fi; } & \
+	  wait
+	@status=0; for part in $(CI_PARTS); do \
+	  log=$(CI_BUILD)/$$part.log; \
+	  if [ ! -f $(CI_BUILD)/$$part.status ]; then \
+	    echo "$$part: FAIL, not run because the flow to global placement failed"; status=1; continue; \
+	  fi; \
+	  read code seconds < $(CI_BUILD)/$$part.status; \
+	  if [ $$code -eq 0 ]; then \
+	    echo "$$part: pass in $$seconds s"; grep '^SIGNOFF ' $$log; \
+	  else \
+	    echo "$$part: FAIL (status $$code) in $$seconds s, end of $$log:"; tail -40 $$log; status=1; \
+	  fi; \
+	done; echo "CI parts took $$(($$(date +%s) - $$(cat $(CI_BUILD)/start))) s"; exit $$status
+
+# The flow's checks one after another.
 ci-flow:
-	$(MAKE) --no-print-directory early check-physical check-physical-fault EARLY_ODB=$(GLOBAL_ODB)
+	$(MAKE) --no-print-directory ci-early check-physical check-physical-fault signoff-goals EARLY_ODB=$(GLOBAL_ODB)
+
+ci-early: $(GLOBAL_ODB)
+	signoff run signoff/omsk_kvg.toml --early $(GLOBAL_ODB) -j $(SIGNOFF_CORES)
+
+# The placement check gives the die area for its goal, and the bench gives the stream
+# figures for theirs. Both goals are judged in one run, on the global placement.
+signoff-goals: $(GLOBAL_ODB)
+	signoff run signoff/omsk_kvg.toml --only bench,placement,goals -D odb=$(GLOBAL_ODB) -j $(SIGNOFF_CORES) \
+	  --out build/signoff/goals

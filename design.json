@@ -65,6 +65,7 @@
       "+test=workload",
       "+test=bound +latency=850",
       "+test=interleave",
+      "+test=skew",
       "+test=backpressure",
       "+test=contexts",
       "+test=resets",

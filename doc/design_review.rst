@@ -122,7 +122,8 @@ findings marked P.
      - medium
      - The holding buffer holds four beats for each half. The interleaved run
        reports its rate against the target.
-     - bench run ``interleave``
+     - bench run ``interleave``, bench run ``skew`` (runs of one bank half
+       over 16 bursts, 33,489 cycles against 34,568 at 16 lanes)
    * - C6
      - An APB write just after a core reset was answered PSLVERR and still
        performed, and a back-to-back access could complete on the old

@@ -448,10 +448,27 @@ and macros over the core area.
   pass-through stage. East column: the second pass-through stage.
 * The pass-through runs east-west on M6 over the bank row, so the crossbar keeps
   M2 to M5 in the channels and the south strip. Each bit's net between the two
-  stages is driven by an ``INVx4`` beside the west flop and is never buffered,
-  because a buffer could only stand in a bank channel. With buffers allowed,
-  placement put them there and global route overflowed 1,417 times, nearly
-  all in the bank row.
+  stages is driven by an ``INVx4`` beside the west flop and carries two
+  repeaters (``BUFx6f``), one in each repeater bay. The gaps east of P0 and P2
+  are widened by 4.32 um (80 sites) between the halos for these bays, and the
+  bays are blocked for every other cell from global placement to fill. The
+  placer and the repair never buffer these nets, because their buffers would
+  go into the bank channels, where an earlier run overflowed global route
+  1,417 times.
+
+Repeater spacing
+~~~~~~~~~~~~~~~~
+
+Run r07 had no repeaters. Its east flops saw up to 995 ps of slew at SS at the
+end of 276 um from an ``INVx4``, and 894 ps from an ``INVx13``, against the
+320 ps limit. The wire's distributed RC grows with the square of the length
+and the driver's share with the length, so we split the figure into about
+850 ps of wire and 145 ps of driver. A segment of length L then has a slew of
+about 850 (L/276)\ :sup:`2` + 145 (L/276) ps. We hold the pass-through pins to
+80% of the limit (256 ps) after extraction, so that a later ECO keeps room,
+which gives L of at most 130 um. Two repeaters are therefore needed, and one is
+not enough (two segments of 138 um give about 285 ps). The bays east of P0 and
+P2 lie near one third and two thirds of the net.
 
 The clock tree is built from ``BUFx12`` with clock wires estimated on M5. The
 SRAM clock pins are taken off the net before the tree is built and put on the

@@ -70,6 +70,13 @@ export PAIR_GAP = 4.0
 export NORTH_SHARE = 0.3
 export EAST_COLUMN = 25.0
 export WEST_LOGIC = 15.0                  # least room between the tables and the bank row
+
+# PASS-THROUGH REPEATERS
+# Two repeaters cut each 276 um pass-through net into three segments, one in each bay
+# east of P0 and P2. The floorplan notes derive the segment length.
+export REPEATER_PAIRS = 0 2
+export REPEATER_BAY = 4.32                # 80 sites of placeable width between the halos
+export REPEATER_CELL = BUFx6f_ASAP7_75t_L
 export TABLE_EDGE_GAP = 6.0               # pin escape between the west edge and the tables
 
 # PINS
@@ -102,7 +109,9 @@ export SCAN_BALANCE = 5                       # percent, longest against shortes
 # The platform estimates clock wires at 51 ohm/um, and M5, where the trunk runs, has 19.
 export CTS_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER = M5
-export CTS_HOLD_MARGIN = 10               # ps, on top of the SDC's hold uncertainty
+# Hold is repaired with the same margin as at global route. With 10 ps, r07 put about 1,500
+# of its 12,938 hold buffers on scan links that met hold without the margin (make hold-report).
+export CTS_HOLD_MARGIN = 5                # ps, on top of the SDC's hold uncertainty
 
 # GLOBAL ROUTE
 # M2 and M3 keep room for pin access. With 0.3 and 0.25 they carried 37% and 31% of
@@ -122,3 +131,4 @@ export DRT_END_ITERATION = 64
 
 # ECO
 export ECO_HOLD_MARGIN = 3                # ps
+export ECO_SLEW_MARGIN = 10               # percent, slew and capacitance

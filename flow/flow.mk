@@ -83,7 +83,7 @@ $(RESULTS_DIR)/3_1_scan.odb: $(FLOORPLAN_ODB) $(STAGE_SCRIPTS)/scan_swap.tcl $(S
 
 global-place: $(GLOBAL_ODB)
 
-$(GLOBAL_ODB): $(RESULTS_DIR)/3_1_scan.odb $(STAGE_SCRIPTS)/gpl.tcl $(STAGE_COMMON)
+$(GLOBAL_ODB): $(RESULTS_DIR)/3_1_scan.odb $(STAGE_SCRIPTS)/gpl.tcl $(STAGE_SCRIPTS)/repeaters.tcl $(STAGE_COMMON)
 	$(call run_stage,gpl,3_2_global)
 
 $(PLACED_ODB): $(GLOBAL_ODB) $(STAGE_SCRIPTS)/place.tcl $(STAGE_COMMON)

@@ -4,22 +4,31 @@ HANDOFF_ODB ?= $(RESULTS_DIR)/6_final.odb
 HANDOFF_GDS ?= $(FINAL_GDS)
 HANDOFF_NETLIST ?= $(RESULTS_DIR)/6_final.v
 HANDOFF_SPEF ?= $(RESULTS_DIR)/6_final.spef
+HANDOFF_PIN_ORDER ?= $(RESULTS_DIR)/pin_order.txt
 HANDOFF_THREADS ?= 4
 HANDOFF_OPENROAD = NUM_CORES=$(HANDOFF_THREADS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_FAULT = tests/cases/handoff_mismatch
+HANDOFF_BUDGET_FAULT = tests/cases/handoff_budget
+HANDOFF_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
+HANDOFF_COMMITTED = handoff
+HANDOFF_STEM = $(HANDOFF_DIR)/$(DESIGN_NAME)
 
 # Views copied from the results. A trial on an earlier database leaves out the ones whose
-# source does not exist yet (HANDOFF_COPIES='v').
-HANDOFF_COPIES = gds v spef
+# source does not exist yet (HANDOFF_COPIES='v pins').
+HANDOFF_COPIES = gds v spef pins
 HANDOFF_SOURCE_gds = $(HANDOFF_GDS)
 HANDOFF_SOURCE_v = $(HANDOFF_NETLIST)
 HANDOFF_SOURCE_spef = $(HANDOFF_SPEF)
+HANDOFF_SOURCE_pins = $(HANDOFF_PIN_ORDER)
+HANDOFF_FILE_gds = $(HANDOFF_STEM).gds
+HANDOFF_FILE_v = $(HANDOFF_STEM).v
+HANDOFF_FILE_spef = $(HANDOFF_STEM).spef
+HANDOFF_FILE_pins = $(HANDOFF_STEM)_pins.txt
 
-HANDOFF_STEM = $(HANDOFF_DIR)/$(DESIGN_NAME)
-HANDOFF_VIEWS = $(foreach view,$(HANDOFF_COPIES),$(HANDOFF_STEM).$(view)) $(HANDOFF_STEM).lef \
+HANDOFF_VIEWS = $(foreach view,$(HANDOFF_COPIES),$(HANDOFF_FILE_$(view))) $(HANDOFF_STEM).lef \
   $(HANDOFF_STEM)_ss.lib $(HANDOFF_STEM)_ff.lib $(HANDOFF_STEM)_func.sdc $(HANDOFF_STEM)_shift.sdc
 
-.PHONY: handoff check-handoff check-handoff-fault
+.PHONY: handoff handoff-commit check-handoff check-handoff-fault check-handoff-budget-fault
 
 handoff: $(HANDOFF_VIEWS) check-handoff
 
@@ -45,9 +54,15 @@ $(HANDOFF_STEM).v: $(HANDOFF_STAMP)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_NETLIST) $@
 
+# The PDK's extraction rules hold one RC model, so one SPEF serves both corners. Both
+# timing models are written from it.
 $(HANDOFF_STEM).spef: $(HANDOFF_STAMP)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_SPEF) $@
+
+$(HANDOFF_STEM)_pins.txt: $(HANDOFF_STAMP)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_PIN_ORDER) $@
 
 # ABSTRACT
 $(HANDOFF_STEM).lef: $(HANDOFF_STAMP) $(STAGE_SCRIPTS)/handoff_lef.tcl
@@ -87,9 +102,36 @@ $(HANDOFF_STEM)_%.lib: $(HANDOFF_STAMP) $(HANDOFF_WORK)/$(DESIGN_NAME)_undriven.
 	@grep '^NOTE' $(LOG_DIR)/handoff_lib_$*.log
 
 # AGREEMENT OF THE VIEWS
-check-handoff: $(HANDOFF_STEM).lef $(HANDOFF_STEM)_ss.lib $(HANDOFF_STEM)_ff.lib $(HANDOFF_STEM).v
-	$(PYTHON) scripts/check_handoff.py --cell $(DESIGN_NAME) --lef $(HANDOFF_STEM).lef \
-	  --liberty $(HANDOFF_STEM)_ss.lib $(HANDOFF_STEM)_ff.lib --netlist $(HANDOFF_STEM).v
+# The views must agree with each other, the LEF with the pin order, and every port of
+# the SS model with the period less its delay in the functional SDC.
+HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --cell $(DESIGN_NAME)
+
+check-handoff: $(HANDOFF_STEM).lef $(HANDOFF_STEM)_ss.lib $(HANDOFF_STEM)_ff.lib $(HANDOFF_STEM).v \
+  $(HANDOFF_STEM)_func.sdc $(HANDOFF_STEM)_pins.txt
+	$(HANDOFF_CHECK) --lef $(HANDOFF_STEM).lef --liberty $(HANDOFF_STEM)_ss.lib $(HANDOFF_STEM)_ff.lib \
+	  --netlist $(HANDOFF_STEM).v --pin-order $(HANDOFF_STEM)_pins.txt --blocked-layers $(HANDOFF_BLOCKED_LAYERS) \
+	  --budget-liberty $(HANDOFF_STEM)_ss.lib --sdc $(HANDOFF_STEM)_func.sdc --allowances signoff/omsk_kvg.toml
+
+# COMMITTED VIEWS
+# The abstract, both timing models and the pin order are kept in handoff/ for the
+# attention-core top. They are copied unchanged, with the line that names their target.
+handoff-commit: check-handoff
+	@mkdir -p $(HANDOFF_COMMITTED)
+	cp $(HANDOFF_STEM).lef $(HANDOFF_STEM)_ss.lib $(HANDOFF_STEM)_ff.lib $(HANDOFF_STEM)_pins.txt $(HANDOFF_COMMITTED)/
+
+# FAULT CASES
+# A case must end with status 1 and with exactly its expected FAIL lines.
+define handoff_fault
+	@mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_CHECK) $(2) > $(HANDOFF_WORK)/$(1).txt 2>&1; \
+	  status=$$?; cat $(HANDOFF_WORK)/$(1).txt; \
+	  printf '%s\n' $(3) > $(HANDOFF_WORK)/$(1)_expected.txt; \
+	  if [ $$status -eq 1 ] && grep '^FAIL' $(HANDOFF_WORK)/$(1).txt | cmp -s - $(HANDOFF_WORK)/$(1)_expected.txt; then \
+	    echo "$@: failed on $(4), as it must"; \
+	  else \
+	    echo "$@: did not fail on exactly $(4) (status $$status)"; exit 1; \
+	  fi
+endef
 
 # The mismatched views have four faults: cmd_data[3] is missing from the Liberty bus,
 # out_valid is an input there, VSS is a signal pin there instead of a pg_pin, and scan_en
@@ -105,14 +147,22 @@ HANDOFF_FAULT_LINES = \
   'FAIL ports: 1 netlist port not in LEF (scan_en)'
 
 check-handoff-fault:
-	@mkdir -p $(HANDOFF_WORK)
-	$(PYTHON) scripts/check_handoff.py --cell $(DESIGN_NAME) --lef $(HANDOFF_FAULT)/$(DESIGN_NAME).lef \
-	  --liberty $(HANDOFF_FAULT)/$(DESIGN_NAME).lib --netlist $(HANDOFF_FAULT)/$(DESIGN_NAME).v \
-	  > $(HANDOFF_WORK)/check_fault.txt 2>&1; \
-	  status=$$?; cat $(HANDOFF_WORK)/check_fault.txt; \
-	  printf '%s\n' $(HANDOFF_FAULT_LINES) > $(HANDOFF_WORK)/check_fault_expected.txt; \
-	  if [ $$status -eq 1 ] && grep '^FAIL' $(HANDOFF_WORK)/check_fault.txt | cmp -s - $(HANDOFF_WORK)/check_fault_expected.txt; then \
-	    echo "check-handoff-fault: the mismatched views failed on their four faults, as they must"; \
-	  else \
-	    echo "check-handoff-fault: the mismatched views were not failed as expected (status $$status)"; exit 1; \
-	  fi
+	$(call handoff_fault,check_fault,--lef $(HANDOFF_FAULT)/$(DESIGN_NAME).lef \
+	  --liberty $(HANDOFF_FAULT)/$(DESIGN_NAME).lib --netlist $(HANDOFF_FAULT)/$(DESIGN_NAME).v,\
+	  $(HANDOFF_FAULT_LINES),the four faults of the mismatched views)
+
+# The budget case agrees in every view and with its pin order. Its one fault is the setup
+# of pass_in[1], 120 ps, which with the tree's 398 ps leaves 45 ps less than the 473 ps
+# that the pass-through's input delay allows.
+HANDOFF_BUDGET_FAULT_LINES = \
+  'FAIL budget: pass_in[1] needs 518.2 ps of core_clk (setup 120.0 + insertion 398.1), its budget is 473.0 (943 - input delay 470)'
+
+check-handoff-budget-fault:
+	$(call handoff_fault,check_budget_fault,--lef $(HANDOFF_BUDGET_FAULT)/$(DESIGN_NAME).lef \
+	  --liberty $(HANDOFF_BUDGET_FAULT)/$(DESIGN_NAME)_ss.lib --netlist $(HANDOFF_BUDGET_FAULT)/$(DESIGN_NAME).v \
+	  --pin-order $(HANDOFF_BUDGET_FAULT)/$(DESIGN_NAME)_pins.txt --blocked-layers $(HANDOFF_BLOCKED_LAYERS) \
+	  --budget-liberty $(HANDOFF_BUDGET_FAULT)/$(DESIGN_NAME)_ss.lib --sdc $(HANDOFF_BUDGET_FAULT)/$(DESIGN_NAME)_func.sdc,\
+	  $(HANDOFF_BUDGET_FAULT_LINES),the setup of pass_in[1])
+
+# Both fault cases need no flow results, so make checks runs them in CI.
+checks: check-handoff-budget-fault

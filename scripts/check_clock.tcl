@@ -55,8 +55,41 @@ foreach key {CLOCK_SPREAD_SS CLOCK_INSERTION_SS} {
 set spread_limit [dict get $limits CLOCK_SPREAD_SS]
 set insertion_limit [dict get $limits CLOCK_INSERTION_SS]
 
+# One corner alone is judged when CHECK_CORNER names it, with its own limits, and then
+# with the extracted parasitics of CHECK_SPEF where given.
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$corner ni {"" ss ff}} {
+  result "corner" 0 "CHECK_CORNER is $corner, not ss or ff"
+  finish
+}
+if {$corner ne ""} {
+  set label [string toupper $corner]
+  foreach key [list CLOCK_SPREAD_$label CLOCK_INSERTION_$label] {
+    if {![dict exists $limits $key] || ![string is double -strict [dict get $limits $key]]} {
+      result "limits" 0 "$key is missing from $::env(CHECK_LIMITS) or not a number"
+      finish
+    }
+  }
+  set spread_limit [dict get $limits CLOCK_SPREAD_$label]
+  set insertion_limit [dict get $limits CLOCK_INSERTION_$label]
+}
+if {$spef ne "" && ![file readable $spef]} {
+  result "input" 0 "$spef is missing"
+  finish
+}
+
 # DESIGN
-read_libraries {ss ff}
+if {$corner eq "ff"} {
+  define_corners ff
+  foreach file $::env(FAST_LIB_FILES) {
+    read_liberty -corner ff $file
+  }
+} elseif {$corner eq "ss"} {
+  read_libraries {ss}
+} else {
+  read_libraries {ss ff}
+}
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -100,9 +133,18 @@ if {$failures} {
 # with the clock wires on the trunk layer.
 set ::clock_tree_built 1
 read_constraints
-source $::env(RC_FILE)
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-estimate_parasitics -placement
+if {$spef ne ""} {
+  read_spef -corner [expr {$corner eq "" ? "ss" : $corner}] $spef
+  if {$corner eq ""} {
+    read_spef -corner ff $spef
+  }
+  puts "NOTE parasitics: extracted, from $spef"
+} else {
+  source $::env(RC_FILE)
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  estimate_parasitics -placement
+  puts "NOTE parasitics: estimated from placement"
+}
 
 # ARRIVAL
 # The tree's own delay is measured, so the SDC's derates are taken off again: they are the
@@ -153,6 +195,17 @@ foreach clock {core_clk apb_clk} {
   }
   if {![llength $slow_arrivals] || $unclocked} {
     result "$clock arrival" 0 "[llength $slow_arrivals] registers with an arrival, $unclocked without"
+    continue
+  }
+
+  if {$corner ne ""} {
+    lassign [statistics $slow_arrivals] low mean high spread
+    puts [format "NOTE %s at %s: %d registers, arrival min %.1f mean %.1f max %.1f ps, spread %.1f ps" \
+      $clock $label [llength $slow_arrivals] $low $mean $high $spread]
+    result "$clock insertion at $label" [expr {$high <= $insertion_limit}] \
+      [format "latest register arrival %.1f ps, limit %s ps" $high $insertion_limit]
+    result "$clock spread at $label" [expr {$spread <= $spread_limit}] \
+      [format "%.1f ps from %.1f to %.1f ps, limit %s ps" $spread $low $high $spread_limit]
     continue
   }
 

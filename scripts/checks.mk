@@ -40,3 +40,17 @@ check-latency-fault:
 	  else \
 	    echo "check-latency-fault: the limit of $(CHECKS_FAULT_LIMIT) cycles did not fail on latency (status $$status)"; exit 1; \
 	  fi
+
+# HOLD BUFFERS
+# A report, not a check: hold buffers by endpoint class and clock gate, with their skew and
+# their slack at FF without them. Flow mode, because hold repair runs in it.
+HOLD_REPORT_ODB ?= $(CTS_ODB)
+
+.PHONY: hold-report
+
+hold-report: $(HOLD_REPORT_ODB)
+	@mkdir -p $(REPORTS_DIR)
+	HOLD_REPORT_ODB=$(HOLD_REPORT_ODB) HOLD_REPORT_FILE=$(REPORTS_DIR)/hold_buffers.txt HOLD_REPORT_SPEF=$(HOLD_REPORT_SPEF) \
+	  SIGNOFF_MODE=flow openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/hold_buffers.tcl \
+	  > $(REPORTS_DIR)/hold_buffers.log 2>&1 || { tail -20 $(REPORTS_DIR)/hold_buffers.log; exit 1; }
+	@cat $(REPORTS_DIR)/hold_buffers.txt

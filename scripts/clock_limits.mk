@@ -4,3 +4,7 @@
 # because the 5% derates act on every part of the tree that two registers do not share.
 CLOCK_SPREAD_SS = 94
 CLOCK_INSERTION_SS = 471
+
+# The same reasons hold at FF, where the tree is faster.
+CLOCK_SPREAD_FF = 94
+CLOCK_INSERTION_FF = 471

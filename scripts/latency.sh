@@ -30,7 +30,7 @@ sources="$models $rtl $bench scripts/latency_probe.sv"
 binary=$build/Vlatency_probe
 if [ ! -x "$binary" ] || [ -n "$(find $sources design.json -newer "$binary" 2>/dev/null)" ]; then
     rm -f "$binary"
-    "$verilator" --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module latency_probe \
+    "$verilator" --binary --timing -j "${SIM_JOBS:-8}" -Wno-fatal -Wno-lint -Wno-style --top-module latency_probe \
         -Mdir "$build/obj" $sources -o ../Vlatency_probe > "$build/build.log" 2>&1 \
         || { tail -40 "$build/build.log"; setup_fail "Verilator could not build the probe, see $build/build.log"; }
 fi

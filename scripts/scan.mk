@@ -5,7 +5,7 @@ SCAN_NETLIST = $(SCAN_BUILD)/$(basename $(notdir $(SCAN_ODB))).v
 SCAN_FAULT = tests/cases/scan_broken_chain.py
 SCAN_FAULT_CHAIN = 3
 
-.PHONY: check-scan check-scan-fault
+.PHONY: check-scan check-scan-fault check-scan-final
 
 # SCAN SHIFT
 # The netlist is named after its database, so that a check of a later stage's database
@@ -17,6 +17,10 @@ $(SCAN_NETLIST): $(SCAN_ODB) scripts/scan_shift.tcl
 
 check-scan: $(SCAN_NETLIST)
 	bash scripts/scan_shift.sh $(SCAN_BUILD)/shift $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT)
+
+# The final layout's netlist, with the tree and the hold buffers in the chains.
+check-scan-final:
+	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(RESULTS_DIR)/6_final.odb SCAN_BUILD=$(FLOW_BUILD)/scan_final
 
 # The copy with one flop bypassed must fail on its chain, and every other chain must pass.
 check-scan-fault: $(SCAN_NETLIST)

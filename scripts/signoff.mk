@@ -20,11 +20,12 @@ CHECK_LINES = '^(PASS|FAIL|NOTE|SUMMARY|CHECK)'
 show_check = status=$$?; grep -E $(CHECK_LINES) $(1); grep -q '^CHECK ' $(1) || tail -5 $(1); exit $$status
 
 .PHONY: own-checks check-physical-stitched check-vt check-vt-fault check-utilization check-utilization-fault \
-  check-clock check-clock-fault check-crossbar check-crossbar-fault
+  check-clock check-clock-fault check-clock-final check-crossbar check-crossbar-fault
 
 own-checks: check-startup check-startup-fault check-latency check-latency-fault \
   check-vt check-vt-fault check-utilization check-utilization-fault \
-  check-clock check-clock-fault check-crossbar check-crossbar-fault check-physical-stitched $(OWN_CHECKS_SCAN)
+  check-clock check-clock-fault check-clock-final check-crossbar check-crossbar-fault check-physical-stitched \
+  $(OWN_CHECKS_SCAN)
 
 # FLOORPLAN AND CHAINS AFTER STITCHING
 check-physical-stitched: $(STITCHED_ODB)
@@ -79,6 +80,20 @@ check-clock: $(CHECK_CLOCK_ODB)
 	CHECK_ODB=$(CHECK_CLOCK_ODB) CHECK_LIMITS=$(CHECK_CLOCK_LIMITS) $(CHECK_OPENROAD) scripts/check_clock.tcl \
 	  > $(REPORTS_DIR)/check_clock.txt 2>&1; \
 	  $(call show_check,$(REPORTS_DIR)/check_clock.txt)
+
+# The final layout with its extracted parasitics, one corner a session.
+CHECK_CLOCK_FINAL_ODB ?= $(RESULTS_DIR)/6_final.odb
+CHECK_CLOCK_FINAL_SPEF ?= $(RESULTS_DIR)/6_final.spef
+
+check-clock-final: $(CHECK_CLOCK_FINAL_ODB) $(CHECK_CLOCK_FINAL_SPEF)
+	@mkdir -p $(REPORTS_DIR)
+	@status=0; for corner in ss ff; do \
+	  CHECK_ODB=$(CHECK_CLOCK_FINAL_ODB) CHECK_SPEF=$(CHECK_CLOCK_FINAL_SPEF) CHECK_CORNER=$$corner \
+	    CHECK_LIMITS=$(CHECK_CLOCK_LIMITS) $(CHECK_OPENROAD) scripts/check_clock.tcl \
+	    > $(REPORTS_DIR)/check_clock_final_$$corner.txt 2>&1 || status=1; \
+	  grep -E $(CHECK_LINES) $(REPORTS_DIR)/check_clock_final_$$corner.txt; \
+	  grep -q '^CHECK ' $(REPORTS_DIR)/check_clock_final_$$corner.txt || { tail -5 $(REPORTS_DIR)/check_clock_final_$$corner.txt; status=1; }; \
+	done; exit $$status
 
 # The placed database has no tree, and the tight limits are below any tree, so both runs
 # must fail for those reasons.

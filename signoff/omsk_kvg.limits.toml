@@ -64,3 +64,9 @@ output_ns = [0.0, 4.0]
 figure = "stream_overhead_cycles"
 value = "bench_stream_cycles - 4096 * 128 / bench_lanes"
 max = 1800
+
+# Outline at 48% starting utilization, 1.6:1: synthesized cell area 11,680 um2
+# and macro area 11,938 um2 over 0.48 give 49,205 um2 (280.4 x 175.5 um).
+[[goal]]
+figure = "die_area_um2"
+max = 49250

@@ -2,9 +2,12 @@ include = "signoff/omsk_kvg.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+odb = "build/flow/results/6_final.odb"
+
 [files]
 synth = "build/flow/results/1_2_yosys.v"
-odb = "build/flow/results/6_final.odb"
+odb = "$odb"
 gds = "build/flow/results/6_final.gds"
 
 # MODES
@@ -130,3 +133,4 @@ scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the raw resets to every flop in shift mode, where the tester holds them (Omsk-KVG specification, Modes and scan)"
+

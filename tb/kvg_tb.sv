@@ -668,7 +668,7 @@ module kvg_tb;
       if (lanes == 0) begin
         read_lanes(0);
       end
-      if (axi_mode == 0 && cycles > longint'(tokens) * 128 / longint'(lanes) + 1800) begin
+      if (axi_mode != 1 && cycles > longint'(tokens) * 128 / longint'(lanes) + 1800) begin
         fail($sformatf("%0d tokens took %0d cycles from the first AXI beat, the limit is %0d", tokens, cycles,
                        longint'(tokens) * 128 / longint'(lanes) + 1800));
       end
@@ -686,7 +686,7 @@ module kvg_tb;
     string case_name;
     int    count;
     case_name = test_name;
-    if (test_name == "bound" || test_name == "interleave") begin
+    if (test_name == "bound" || test_name == "interleave" || test_name == "skew") begin
       case_name = "workload";
     end
     for (int i = 0; i < RECORD_LIMIT; i++) begin
@@ -749,7 +749,7 @@ module kvg_tb;
       6: out_low_percent = arg[0];
       7: out_hold_cycles = arg[0];
       8: begin
-        axi_mode = (test_name == "interleave") ? 1 : arg[0];
+        axi_mode = (test_name == "interleave") ? 1 : (test_name == "skew") ? 2 : arg[0];
         axi_latency = (latency_override >= 0) ? latency_override : arg[1];
         axi_jitter = arg[2];
       end
@@ -887,6 +887,10 @@ module kvg_tb;
       if (apb_first_okay + apb_first_error > 0) begin
         $display("APB accesses in the first cycle after a core reset: %0d without and %0d with PSLVERR", apb_first_okay,
                  apb_first_error);
+      end
+      if (axi_mode == 2) begin
+        $display("AXI runs of one half: %0d runs, %0d of 16 beats, longest %0d beats", u_axi.runs_taken,
+                 u_axi.full_runs, u_axi.longest_run);
       end
       if (gapless_from >= 0) begin
         $display("rate check: %0d beats one a cycle, %0d gaps while AXI data was late", gapless_beats, gaps_excused);

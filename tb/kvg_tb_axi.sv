@@ -39,6 +39,15 @@ module kvg_tb_axi (
   int          phase_next [2] = '{0, 0};
   bit          phase_waiting = 0;        // current burst chosen, its first beat waits for its residue
 
+  // RUNS OF ONE HALF
+  int          run_half = 0;             // half of the run being offered, 0 for E
+  bit          runs_started = 0;
+  int          taken_half = 0;
+  int          taken_run = 0;
+  int          runs_taken = 0;
+  int          longest_run = 0;
+  int          full_runs = 0;            // runs of 16 beats, one from every tile
+
   // AR STABILITY
   bit          ar_waiting = 0;
   logic [4:0]  ar_id_held;
@@ -71,6 +80,8 @@ module kvg_tb_axi (
     order.delete();
     current_id = -1;
     phase_waiting = 0;
+    run_half = 0;
+    runs_started = 0;
     stray_shown = 0;
     bursts_pending = 0;
     fetch_index = -1;
@@ -154,6 +165,21 @@ module kvg_tb_axi (
     if (gapless_from >= 0) begin
       beat_arrival[{burst_address[id][39:11], 5'(burst_beat[id])}] = cycle;
     end
+    if (axi_mode == 2) begin
+      if (taken_run > 0 && burst_beat[id] % 2 == taken_half) begin
+        taken_run++;
+      end else begin
+        runs_taken++;
+        taken_run = 1;
+        taken_half = burst_beat[id] % 2;
+      end
+      if (taken_run > longest_run) begin
+        longest_run = taken_run;
+      end
+      if (taken_run == 16) begin
+        full_runs++;
+      end
+    end
     burst_beat[id]++;
     rbeats_total++;
     last_progress_cycle = cycle;
@@ -230,6 +256,32 @@ module kvg_tb_axi (
     return ready[random32() % ready.size()];
   endfunction
 
+  // Every tile writes beat 2t to half E and beat 2t+1 to half O, so the longest run of one half is one beat of each
+  // ready burst. The first run waits until the bursts of all 16 tiles are ready.
+  function automatic int pick_run();
+    int ready [$];
+    foreach (order[i]) begin
+      if (burst_ready[order[i]] <= cycle && !held(order[i])) begin
+        ready.push_back(order[i]);
+      end
+    end
+    if (!runs_started) begin
+      if (ready.size() < 16) begin
+        return -1;
+      end
+      runs_started = 1;
+    end
+    repeat (2) begin
+      foreach (ready[i]) begin
+        if (burst_beat[ready[i]] % 2 == run_half) begin
+          return ready[i];
+        end
+      end
+      run_half ^= 1;
+    end
+    return -1;
+  endfunction
+
   // a burst of the injection tile in mid-transfer, so that the flipped generation cannot be outstanding
   function automatic int stray_host();
     foreach (order[i]) begin
@@ -276,6 +328,8 @@ module kvg_tb_axi (
         phase_waiting = burst_phases && current_id >= 0;
       end
       id = current_id;
+    end else if (axi_mode == 2) begin
+      id = pick_run();
     end else begin
       id = pick_burst(8);
     end

@@ -45,7 +45,7 @@ package kvg_tb_pkg;
 
   // AXI memory settings
   int unsigned memory_seed = 0;
-  int      axi_mode = 0;                // 0 whole bursts out of order, 1 beats interleaved over 8 IDs
+  int      axi_mode = 0;                // 0 whole bursts out of order, 1 beats interleaved over 8 IDs, 2 runs of one half
   int      axi_latency = 200;
   int      axi_jitter = 0;
   int      arready_low_percent = 0;

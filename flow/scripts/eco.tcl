@@ -21,7 +21,10 @@ proc slack_summary {} {
     [format "hold WNS at FF: %.1f ps" [worst_slack -min -corner ff]] \
     [format "hold TNS at FF: %.1f ps" [total_negative_slack -min -corner ff]] \
     [format "setup endpoints failing: %d" [sta::endpoint_violation_count max]] \
-    [format "hold endpoints failing: %d" [sta::endpoint_violation_count min]]]
+    [format "hold endpoints failing: %d" [sta::endpoint_violation_count min]] \
+    [format "slew violations: %d, worst slack %.1f ps" [sta::max_slew_violation_count] \
+      [sta::max_slew_check_slack]] \
+    [format "capacitance violations: %d" [sta::max_capacitance_violation_count]]]
 }
 
 read_parasitics 5_2_route
@@ -29,64 +32,91 @@ set before [slack_summary]
 puts "Before the ECO:\n[join $before \n]"
 
 # REPAIR
-# Setup and hold are repaired on extracted parasitics. Only new, resized and moved cells
-# lose their wires, and the router completes them around the rest.
-# Fill cells make room for the repair and are put back around it.
+# Slew and capacitance are repaired first, then setup and hold, all on the extracted
+# parasitics, whether or not anything fails. The libraries and the SDC set no fanout
+# limit. Only new, resized and moved cells lose their wires, and the router completes
+# them around the rest. Fill cells make room for the repair and are put back around it.
 set placed {}
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
 }
-set changed 0
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-  global_route -start_incremental
-  remove_fillers
-  repair_timing -setup -skip_last_gasp
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-  detailed_placement
-  filler_placement $::env(FILL_CELLS)
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+global_route -start_incremental
+remove_fillers
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+filler_placement $::env(FILL_CELLS)
+
+# CHANGES
+set changes {}
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {![dict exists $placed $name]} {
+    lappend changes "new $name $master"
+  } else {
+    lassign [dict get $placed $name] location old_master
+    if {$old_master ne $master} {
+      lappend changes "resized $name $old_master $master"
+    } elseif {$location ne [$inst getLocation]} {
+      lappend changes "moved $name $master"
+    } else {
       continue
     }
-    if {[dict exists $placed $name]
-        && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-      continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
     }
   }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+}
+foreach name [dict keys $placed] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend changes "removed $name [lindex [dict get $placed $name] 1]"
   }
-  global_route -end_incremental -allow_congestion
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion
+if {[llength $changes]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-  puts "ECO: $changed cells new, resized or moved, [dict size $touched] nets routed again"
 }
+set report [open $::env(REPORTS_DIR)/5_eco_changes.txt w]
+foreach kind {new resized moved removed} {
+  puts $report [format "%-8s %d" $kind [llength [lsearch -all -index 0 $changes $kind]]]
+}
+puts $report "nets routed again: [dict size $touched]\n"
+puts $report [join [lsort $changes] \n]
+close $report
+puts "ECO: [llength $changes] cells changed, [dict size $touched] nets routed again"
+
 check_placement -verbose
 global_connect
 check_supplies
 save_stage 5_3_eco
 
 # REPORTS
-# A repaired layout is extracted only after it is saved, which keeps the router's patches.
-if {$changed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/5_3_eco.spef
-  read_parasitics 5_3_eco
-}
+# The repaired layout is extracted only after it is saved, which keeps the router's
+# patches in the saved database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_3_eco.spef
+read_parasitics 5_3_eco
 set after [slack_summary]
 set report [open $::env(REPORTS_DIR)/5_eco_summary.txt w]
-puts $report "Before the ECO:\n[join $before \n]\n\nAfter the ECO ($changed cells new, resized or moved):\n[join $after \n]"
+puts $report "Before the ECO:\n[join $before \n]\n\nAfter the ECO ([llength $changes] cells changed, see 5_eco_changes.txt):\n[join $after \n]"
 close $report
 puts [exec cat $::env(REPORTS_DIR)/5_eco_summary.txt]
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_eco_electrical.txt

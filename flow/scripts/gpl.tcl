@@ -17,11 +17,11 @@ foreach tie [list $::env(TIE_LOW_PIN) $::env(TIE_HIGH_PIN)] {
 buffer_ports -inputs -outputs
 
 # PASS-THROUGH
-# Each bit's net between the two stages crosses the bank row on M6. A buffer on it could
-# only stand in a bank channel, where the crossbar needs the tracks, so the net is kept
-# whole from the start and its inverter is sized up. After global placement the inverter
-# is put beside the west stage's flop, and the short net between them is freed again for
-# scan stitching.
+# Each bit's net between the two stages crosses the bank row on M6. The placer and the
+# repair keep off it, its inverter is sized up, and repeaters.tcl puts two repeaters on
+# it in the bays between bank pairs, because the channels belong to the crossbar. After
+# global placement the inverter is put beside the west stage's flop, and the short net
+# between them is freed again for scan stitching.
 set db [ord::get_db]
 set pass_drivers {}
 foreach inst [$block getInsts] {
@@ -43,6 +43,7 @@ set pass_ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm get
 if {[llength $pass_drivers] != $pass_ports} {
   error "place: found [llength $pass_drivers] pass-through nets for $pass_ports pass_out ports"
 }
+source [file join [file dirname [info script]] repeaters.tcl]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1

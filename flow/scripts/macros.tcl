@@ -30,8 +30,19 @@ set pair_gap $::env(PAIR_GAP)
 # Four pairs from west to east, each a mirrored west bank and an unmirrored east bank
 # whose M4 pins face each other across the channel. The row keeps EAST_COLUMN free at
 # the east edge for the second pass-through stage and leaves the rest to the west column.
-set pair_pitch [expr {2 * $bank_width + $channel + $pair_gap}]
-set row_width [expr {4 * $pair_pitch - $pair_gap}]
+# The gaps east of the pairs in REPEATER_PAIRS are widened by REPEATER_BAY for the
+# pass-through repeaters.
+set pair_width [expr {2 * $bank_width + $channel}]
+set pair_x {}
+set offset 0.0
+foreach pair {0 1 2 3} {
+  lappend pair_x $offset
+  set offset [expr {$offset + $pair_width + $pair_gap}]
+  if {$pair in $::env(REPEATER_PAIRS)} {
+    set offset [expr {$offset + $::env(REPEATER_BAY)}]
+  }
+}
+set row_width [expr {[lindex $pair_x end] + $pair_width}]
 set row_x0 [snap [expr {$core_x1 - $::env(EAST_COLUMN) - $row_width}] $core_x0 0.054]
 set free_height [expr {$core_y1 - $core_y0 - $bank_height}]
 set row_y0 [snap [expr {$core_y0 + (1.0 - $::env(NORTH_SHARE)) * $free_height}] $core_y0 0.270]
@@ -47,7 +58,7 @@ if {$row_x0 < $core_x0 || $row_y0 < $core_y0} {
 foreach inst $banks index {0 1 2 3 4 5 6 7} {
   set pair [expr {$index / 2}]
   set side [expr {$index % 2}]
-  set x [expr {$row_x0 + $pair * $pair_pitch + $side * ($bank_width + $channel)}]
+  set x [expr {$row_x0 + [lindex $pair_x $pair] + $side * ($bank_width + $channel)}]
   set orientation [expr {$side ? "R0" : "MY"}]
   place_macro -macro_name [$inst getName] -location [list $x $row_y0] -orientation $orientation
   puts [format "Bank %d (P%d) %-40s at %8.3f %8.3f %s" $index $pair [$inst getName] $x $row_y0 $orientation]
