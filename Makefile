@@ -60,15 +60,18 @@ signoff-bench:
 	signoff run signoff/omsk_kvg.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/bench
 
-# Every stage to GDS, the project's own checks, the hand-off views and the whole sign-off run,
-# which records its figures in runs/signoff.csv. Both parts always run, and the target fails
-# when either fails. The checks run three at a time. The sign-off run has a line of its own,
-# so that make -n only prints it.
+# Every stage to GDS, then the project's own checks with the hand-off views and the hold
+# report, beside the whole sign-off run, which records its figures in runs/signoff.csv. Both
+# parts always run, and the target fails when either fails. The checks run three at a time,
+# with their output in own_checks.log. The checks are started by a plain make, so that
+# make -n only prints the line.
 signoff: gds
 	@mkdir -p $(REPORTS_DIR)
-	-@$(MAKE) --no-print-directory -k -j 3 --output-sync=target own-checks handoff hold-report; \
-	  echo $$? > $(REPORTS_DIR)/own_checks_status.txt
-	signoff run signoff/omsk_kvg.toml --record; run=$$?; own=$$(cat $(REPORTS_DIR)/own_checks_status.txt); \
+	{ make --no-print-directory -k -j 3 --output-sync=target own-checks handoff hold-report \
+	    > $(REPORTS_DIR)/own_checks.log 2>&1; echo $$? > $(REPORTS_DIR)/own_checks_status.txt; } & \
+	  signoff run signoff/omsk_kvg.toml --record; run=$$?; wait; \
+	  grep -E '^(PASS|FAIL|SCAN|CHECK|LATENCY|STARTUP|make)' $(REPORTS_DIR)/own_checks.log; \
+	  own=$$(cat $(REPORTS_DIR)/own_checks_status.txt); \
 	  echo "own checks: status $$own, sign-off run: status $$run"; exit $$((own || run))
 
 include flow/flow.mk

@@ -119,6 +119,7 @@ export CTS_HOLD_MARGIN = 5                # ps, on top of the SDC's hold uncerta
 export GRT_LAYER_ADJUSTMENTS = M2:0.55 M3:0.45 M4:0.2 M5:0.15 M6:0.15 M7:0.15
 export GRT_CONGESTION_ITERATIONS = 30
 export GRT_HOLD_MARGIN = 5                # ps
+export GRT_SLEW_MARGIN = 10               # percent, so that extraction leaves the ECO little to do
 
 # FILL
 # Placed after global route, ahead of the detailed route. Each Vt flavour has its own
@@ -132,3 +133,4 @@ export DRT_END_ITERATION = 64
 # ECO
 export ECO_HOLD_MARGIN = 3                # ps
 export ECO_SLEW_MARGIN = 10               # percent, slew and capacitance
+export ECO_FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

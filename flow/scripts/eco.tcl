@@ -35,11 +35,15 @@ puts "Before the ECO:\n[join $before \n]"
 # Slew and capacitance are repaired first, then setup and hold, all on the extracted
 # parasitics, whether or not anything fails. The libraries and the SDC set no fanout
 # limit. Only new, resized and moved cells lose their wires, and the router completes
-# them around the rest. Fill cells make room for the repair and are put back around it.
+# them around the rest. Fill cells make room for the repair.
 set placed {}
+set fills {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    lappend fills [list [$inst getName] $master [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  } else {
+    dict set placed [$inst getName] [list [$inst getLocation] [$master getName]]
   }
 }
 global_route -start_incremental
@@ -48,7 +52,6 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
-filler_placement $::env(FILL_CELLS)
 
 # CHANGES
 set changes {}
@@ -83,6 +86,43 @@ foreach name [dict keys $placed] {
     lappend changes "removed $name [lindex [dict get $placed $name] 1]"
   }
 }
+
+# FILL
+# Every fill cell that no new, resized or moved cell overlaps goes back where it was.
+# The gaps left get plain filler cells, because a decap cell placed anew would land on
+# routed M1 wires.
+set changed_boxes {}
+foreach change $changes {
+  set inst [$block findInst [lindex $change 1]]
+  if {[lindex $change 0] ne "removed"} {
+    set box [$inst getBBox]
+    dict lappend changed_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set restored 0
+foreach fill $fills {
+  lassign $fill name master location orient status
+  lassign $location x y
+  set x1 [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $changed_boxes $y]} {
+    foreach span [dict get $changed_boxes $y] {
+      if {[lindex $span 0] < $x1 && $x < [lindex $span 1]} {
+        set free 0
+        break
+      }
+    }
+  }
+  if {$free} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr restored
+  }
+}
+filler_placement $::env(ECO_FILL_CELLS)
+puts "ECO: [expr {[llength $fills] - $restored}] of [llength $fills] fill cells gave way, the gaps took plain filler"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -26,7 +26,7 @@ global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_con
 # Slew and capacitance first, then setup and hold on global-route parasitics. The new
 # cells are legalized and their nets routed again each time.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
