@@ -6,7 +6,8 @@ requirements and working concrete cases through it. Every finding below was
 shown by a failing case. The specification carries each fix, and no
 requirement was eased. A second round of cases from reading the plan and the
 requirements followed (C1 to C6), and our own work on the plan added the
-findings marked P.
+findings marked P. The F rows come from a review of the repeater floorplan
+of the pass-through.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +159,94 @@ findings marked P.
      - high
      - The reader compares both tiles' generations with its own expected bit.
      - Murphi tile model
+   * - F1
+     - The repeaters are marked do not touch before ``global_connect`` runs,
+       and ``global_connect`` skips such instances (``ODB-0383``). Their
+       2,240 supply pins stayed open, and the trial global placement stopped
+       at its supply check (``supplies: 2240 unconnected supply pins``)
+       without saving a database.
+     - high
+     - ``repeaters.tcl`` connects each repeater's VDD and VSS pins when it
+       creates the repeater.
+     - supply check of the global placement stage (CI)
+   * - F2
+     - Bay 0 holds 327 row pieces (y 61.56 to 149.85 um), but only the 310
+       inside the bank outline (63.744 to 147.744 um) are filled, because the
+       bank row lies 24 nm off the row grid and the halo band is left out.
+       In a placement of the change (global placement without timing, then
+       legalization, not saved) four cells stood in bay 0 and two in bay 1,
+       in the row pieces that straddle the bank edges.
+     - low
+     - Open. Fill every row piece between the bay's edges over the bank
+       height and both halos.
+     - count of cells other than repeaters, taps and fill in the bays, not
+       in a check yet
+   * - F3
+     - The split of r07's 995 ps into 850 ps of wire and 145 ps of driver
+       fits the ``INVx13`` figure (894 ps), but so does a root-sum-square of
+       the two with a 459 ps driver share, which gives 292 ps at 130 um. In
+       r07 the east flops' slews ranged from 575 to 995 ps (mean 468 ps) on
+       nets of 273 to 277 um, so the routing sets the slew as much as the
+       length, and L of at most 130 um is not a bound.
+     - low
+     - Open. The specification should state the model as an envelope of
+       r07's worst net and give the measured segment lengths (F4).
+     - sign-off slew at SS on the extracted layout
+   * - F4
+     - Checked at the measured lengths of the placement in F2: the first
+       segment (``INVx4``) is 31.9 to 93.4 um, the second 107.2 um for every
+       bit, and the third 55.4 to 77.8 um. The bays lie at about a third and
+       three quarters of the longest net (276.8 um), not two thirds. The
+       specification's model gives at most 184 ps and the root-sum-square
+       form 185 ps, against 256 ps. With placement parasitics the worst
+       slews are 104.6 ps at a first repeater, 101.1 ps at a second and
+       58.8 ps at an east flop. r07's worst extracted slew was 1.77 times
+       its worst placement estimate (995 against 561 ps), which gives about
+       185 ps.
+     - none
+     - None. The margin to 256 ps holds under either form.
+     - this placement; sign-off slew at SS on the extracted layout
+   * - F5
+     - Each bay takes 1,120 pin connections from M6 down to M1 in row pieces
+       4.27 um wide, about 3.6 pins in every 0.27 um row, against about 3 M2
+       tracks a row keeps in global route after the 0.55 adjustment. The bays
+       also hold the M5 stripes and M7 straps of both supplies. The global
+       route of the change was started on the placement in F2 but did not
+       finish in time, so no overflow figure exists for the bays yet.
+     - medium
+     - Open. The first global route must report the overflow in the bay
+       columns before the detailed route is started.
+     - global-route congestion report of the next full run
+   * - F6
+     - Checked for the west column, 24.5 um between the halos instead of
+       33.1 um. The placement in F2 put 1,849 um2 of cells in x 17.4 to
+       41.9 um (43.6%), against 1,869 um2 (44.1%) in the earlier placement,
+       and legalized with no failure. All but one west flop stand within
+       41.1 um of the west edge (earlier placement 49.7 um), and one at
+       63.4 um gives the shortest first segment (31.9 um). The ``pass_in``
+       paths were not timed.
+     - low
+     - None for room. The ``pass_in`` budget of 470 ps is judged at the
+       next run.
+     - placed setup at SS of the next run
+   * - F7
+     - Checked that the stage-to-stage path is still one cycle: from
+       ``stage_west[157]`` through the ``INVx4`` and both repeaters to
+       ``pass_out[157]`` the data arrives at 244.8 ps at SS (ideal clock,
+       placement parasitics) against 915 ps. The repeaters are
+       non-inverting and sit between the two flops, so the latency stays at
+       two cycles. Hold at FF was not timed.
+     - none
+     - None.
+     - placed setup of the next run, sign-off hold at FF
+   * - F8
+     - Checked that the rails in the bays reach the grid: in the power-grid
+       database each bay has a VDD and a VSS M5 stripe (bay 0 at 95.424 and
+       95.616 um, bay 1 at 201.312 and 201.120 um), two M7 straps and 155 or
+       156 M2 rail pieces for each supply. The trial run legalized 86,271
+       cells and passed ``check_placement`` before it stopped (F1), with end
+       caps at both ends of every row piece (624 tap cells in each bay).
+     - none
+     - None.
+     - power-grid check of the grid stage, placement check of the global
+       placement stage

@@ -63,13 +63,13 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![dict exists $placed $name]} {
-    lappend changes "new $name $master"
+    lappend changes [list new $name $master]
   } else {
     lassign [dict get $placed $name] location old_master
     if {$old_master ne $master} {
-      lappend changes "resized $name $old_master $master"
+      lappend changes [list resized $name $old_master $master]
     } elseif {$location ne [$inst getLocation]} {
-      lappend changes "moved $name $master"
+      lappend changes [list moved $name $master]
     } else {
       continue
     }
@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 }
 foreach name [dict keys $placed] {
   if {[$block findInst $name] eq "NULL"} {
-    lappend changes "removed $name [lindex [dict get $placed $name] 1]"
+    lappend changes [list removed $name [lindex [dict get $placed $name] 1]]
   }
 }
 
@@ -138,7 +138,9 @@ foreach kind {new resized moved removed} {
   puts $report [format "%-8s %d" $kind [llength [lsearch -all -index 0 $changes $kind]]]
 }
 puts $report "nets routed again: [dict size $touched]\n"
-puts $report [join [lsort $changes] \n]
+foreach change [lsort -index 1 $changes] {
+  puts $report [join $change " "]
+}
 close $report
 puts "ECO: [llength $changes] cells changed, [dict size $touched] nets routed again"
 
