@@ -53,6 +53,41 @@ foreach driver $pass_drivers {
   $input_net setDoNotTouch 0
 }
 
+# EAST STAGE
+# Each east flop goes to the east edge at its pin's height, with the cells between it and
+# the pin. The placer left about a fifth of them toward the middle of the die, up to
+# 180 um from the second repeater.
+set east_x [dbu [expr {[microns [[$block getDieArea] xMax]] - $::env(EAST_STAGE_INSET)}]]
+foreach inst [$block getInsts] {
+  if {![string match {pass/pass_out*} [$inst getName]]} {
+    continue
+  }
+  set cells [list $inst]
+  set net [[$inst findITerm QN] getNet]
+  while {![llength [$net getBTerms]]} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $inst && [[$iterm getMTerm] getName] ne "SI"} {
+        lappend next $iterm
+      }
+    }
+    if {[llength $next] != 1} {
+      error "place: [$inst getName] reaches its port through [llength $next] loads on [$net getName]"
+    }
+    set cell [[lindex $next 0] getInst]
+    lappend cells $cell
+    foreach term [$cell getITerms] {
+      if {[$term isOutputSignal]} {
+        set net [$term getNet]
+      }
+    }
+  }
+  set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  foreach cell $cells {
+    $cell setLocation $east_x [$pin_box yMin]
+  }
+}
+
 # LEGALIZATION
 # The placement is legalized here already, so that CI can judge halos and taps on it.
 detailed_placement
