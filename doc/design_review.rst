@@ -162,26 +162,41 @@ of the pass-through.
    * - F1
      - The repeaters are marked do not touch before ``global_connect`` runs,
        and ``global_connect`` skips such instances (``ODB-0383``). Their
-       2,240 supply pins stayed open, and the trial global placement stopped
-       at its supply check (``supplies: 2240 unconnected supply pins``)
-       without saving a database.
+       2,240 supply pins stayed open, and the first trial global placement
+       stopped at its supply check (``supplies: 2240 unconnected supply
+       pins``) without saving a database.
      - high
      - ``repeaters.tcl`` connects each repeater's VDD and VSS pins when it
-       creates the repeater.
+       creates the repeater. The second trial passed the supply check.
      - supply check of the global placement stage (CI)
    * - F2
+     - The pass-through flops are free in global placement, and the
+       timing-driven placer pulls the east flops toward the second bay. In
+       the second trial's ``3_2_global.odb``, 70 east flops stand west of
+       the east column, ``pass_out[0]`` at (71.8, 113.8) um, west of the
+       first bay. Its third segment is 178.8 um (the net 378.6 um), 13 third
+       segments exceed 130 um, and the worst slew at an east flop is 232.4 ps
+       with placement parasitics. The specification's model gives 451 ps for
+       178.8 um, over the 320 ps limit.
+     - high
+     - Open. The east flops must be placed in the east column at their
+       pins' height and fixed before global placement, as the repeaters are,
+       or kept there by a region.
+     - segment lengths and slews of the global placement database, sign-off
+       slew at SS on the extracted layout
+   * - F3
      - Bay 0 holds 327 row pieces (y 61.56 to 149.85 um), but only the 310
        inside the bank outline (63.744 to 147.744 um) are filled, because the
        bank row lies 24 nm off the row grid and the halo band is left out.
-       In a placement of the change (global placement without timing, then
-       legalization, not saved) four cells stood in bay 0 and two in bay 1,
-       in the row pieces that straddle the bank edges.
+       In the second trial two cells stand in each bay, in the row pieces
+       that straddle the bank edges, among them the east flops
+       ``pass_out[23]`` (bay 0) and ``pass_out[39]`` (bay 1).
      - low
      - Open. Fill every row piece between the bay's edges over the bank
        height and both halos.
      - count of cells other than repeaters, taps and fill in the bays, not
        in a check yet
-   * - F3
+   * - F4
      - The split of r07's 995 ps into 850 ps of wire and 145 ps of driver
        fits the ``INVx13`` figure (894 ps), but so does a root-sum-square of
        the two with a 459 ps driver share, which gives 292 ps at 130 um. In
@@ -190,62 +205,58 @@ of the pass-through.
        length, and L of at most 130 um is not a bound.
      - low
      - Open. The specification should state the model as an envelope of
-       r07's worst net and give the measured segment lengths (F4).
+       r07's worst net and give the measured segment lengths.
      - sign-off slew at SS on the extracted layout
-   * - F4
-     - Checked at the measured lengths of the placement in F2: the first
-       segment (``INVx4``) is 31.9 to 93.4 um, the second 107.2 um for every
-       bit, and the third 55.4 to 77.8 um. The bays lie at about a third and
-       three quarters of the longest net (276.8 um), not two thirds. The
-       specification's model gives at most 184 ps and the root-sum-square
-       form 185 ps, against 256 ps. With placement parasitics the worst
-       slews are 104.6 ps at a first repeater, 101.1 ps at a second and
-       58.8 ps at an east flop. r07's worst extracted slew was 1.77 times
-       its worst placement estimate (995 against 561 ps), which gives about
-       185 ps.
-     - none
-     - None. The margin to 256 ps holds under either form.
-     - this placement; sign-off slew at SS on the extracted layout
    * - F5
+     - Checked the first two segments in the second trial. The first
+       (``INVx4``) is 54.5 to 119.3 um and the second 107.2 um for every
+       bit. The specification's model gives 222 ps and 184 ps, against
+       256 ps. With placement parasitics the worst slews are 146.1 ps at a
+       first repeater and 101.7 ps at a second. r07's worst extracted slew
+       was 1.77 times its worst placement estimate (995 against 561 ps),
+       which puts the first repeaters near 259 ps, at the 80% target.
+     - low
+     - None for the second segment. The first has no margin left if the
+       west flops move further east.
+     - sign-off slew at SS on the extracted layout
+   * - F6
      - Each bay takes 1,120 pin connections from M6 down to M1 in row pieces
        4.27 um wide, about 3.6 pins in every 0.27 um row, against about 3 M2
        tracks a row keeps in global route after the 0.55 adjustment. The bays
-       also hold the M5 stripes and M7 straps of both supplies. The global
-       route of the change was started on the placement in F2 but did not
-       finish in time, so no overflow figure exists for the bays yet.
+       also hold the M5 stripes and M7 straps of both supplies. A global
+       route of an untimed placement of the change did not finish in time,
+       so no overflow figure exists for the bays yet.
      - medium
      - Open. The first global route must report the overflow in the bay
        columns before the detailed route is started.
      - global-route congestion report of the next full run
-   * - F6
-     - Checked for the west column, 24.5 um between the halos instead of
-       33.1 um. The placement in F2 put 1,849 um2 of cells in x 17.4 to
-       41.9 um (43.6%), against 1,869 um2 (44.1%) in the earlier placement,
-       and legalized with no failure. All but one west flop stand within
-       41.1 um of the west edge (earlier placement 49.7 um), and one at
-       63.4 um gives the shortest first segment (31.9 um). The ``pass_in``
-       paths were not timed.
-     - low
-     - None for room. The ``pass_in`` budget of 470 ps is judged at the
-       next run.
-     - placed setup at SS of the next run
    * - F7
-     - Checked that the stage-to-stage path is still one cycle: from
+     - Checked for the west column, 24.5 um between the halos instead of
+       33.1 um. The second trial put 1,874 um2 of cells in x 17.4 to 41.9 um
+       (44.2%), against 1,869 um2 (44.1%) in the earlier placement, and
+       legalized with no failure. Every west flop stands within 42.4 um of
+       the west edge. The ``pass_in`` paths were not timed.
+     - none
+     - None.
+     - placed setup at SS of the next run
+   * - F8
+     - Checked that the stage-to-stage path stays within one cycle: from
        ``stage_west[157]`` through the ``INVx4`` and both repeaters to
-       ``pass_out[157]`` the data arrives at 244.8 ps at SS (ideal clock,
-       placement parasitics) against 915 ps. The repeaters are
+       ``pass_out[157]`` the data arrives at 270.6 ps at SS (ideal clock,
+       placement parasitics), with 602.8 ps of slack. The repeaters are
        non-inverting and sit between the two flops, so the latency stays at
        two cycles. Hold at FF was not timed.
      - none
      - None.
      - placed setup of the next run, sign-off hold at FF
-   * - F8
+   * - F9
      - Checked that the rails in the bays reach the grid: in the power-grid
        database each bay has a VDD and a VSS M5 stripe (bay 0 at 95.424 and
        95.616 um, bay 1 at 201.312 and 201.120 um), two M7 straps and 155 or
-       156 M2 rail pieces for each supply. The trial run legalized 86,271
-       cells and passed ``check_placement`` before it stopped (F1), with end
-       caps at both ends of every row piece (624 tap cells in each bay).
+       156 M2 rail pieces for each supply. Both trials passed
+       ``check_placement`` after legalization (86,271 cells in the first),
+       with end caps at both ends of every row piece (624 tap cells in each
+       bay).
      - none
      - None.
      - power-grid check of the grid stage, placement check of the global

@@ -78,6 +78,7 @@ export REPEATER_PAIRS = 0 2
 export REPEATER_BAY = 4.32                # 80 sites of placeable width between the halos
 export REPEATER_CELL = BUFx6f_ASAP7_75t_L
 export EAST_STAGE_INSET = 4.0             # east flops' distance from the east edge
+export WEST_STAGE_INSET = 2.0             # west flops' distance from the bank row's halo
 export TABLE_EDGE_GAP = 6.0               # pin escape between the west edge and the tables
 
 # PINS

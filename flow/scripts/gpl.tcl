@@ -24,6 +24,7 @@ buffer_ports -inputs -outputs
 # between them is freed again for scan stitching.
 set db [ord::get_db]
 set pass_drivers {}
+set pass_heights {}
 foreach inst [$block getInsts] {
   if {![string match {pass/pass_out*} [$inst getName]]} {
     continue
@@ -38,6 +39,9 @@ foreach inst [$block getInsts] {
   $net setDoNotTouch 1
   [[$driver findITerm A] getNet] setDoNotTouch 1
   lappend pass_drivers $driver
+  regexp {\[(\d+)} [$inst getName] -> bit
+  set pin_box [[lindex [[$block findBTerm "pass_out\[$bit\]"] getBPins] 0] getBBox]
+  dict set pass_heights [$driver getName] [$pin_box yMin]
 }
 set pass_ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {pass_out*}]]
 if {[llength $pass_drivers] != $pass_ports} {
@@ -47,9 +51,18 @@ source [file join [file dirname [info script]] repeaters.tcl]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# WEST STAGE
+# Each west flop goes to the east side of the west column at its pin's height, with its
+# inverter, so that the first segment to the repeater bay is no longer than the others.
+# Placed freely, the flops kept near the west edge, up to 119 um from the bay.
+set bank_x [[[lindex [find_macros $::env(BANK_MACRO) 8] 0] getBBox] xMin]
+set west_x [expr {$bank_x - [dbu [expr {$::env(MACRO_HALO) + $::env(WEST_STAGE_INSET)}]]}]
 foreach driver $pass_drivers {
   set input_net [[$driver findITerm A] getNet]
-  $driver setLocation {*}[[[$input_net getFirstOutput] getInst] getLocation]
+  set flop [[$input_net getFirstOutput] getInst]
+  $flop setLocation $west_x [dict get $pass_heights [$driver getName]]
+  $driver setLocation $west_x [dict get $pass_heights [$driver getName]]
   $input_net setDoNotTouch 0
 }
 

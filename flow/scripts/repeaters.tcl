@@ -16,7 +16,7 @@ set narrow_fill_master [$db findMaster FILLERxp5_ASAP7_75t_L]
 
 # BAYS
 # A bay is a gap between two neighbouring banks wider than both halos, over the height
-# of the bank row.
+# of the bank row and its halos.
 set banks [find_macros $::env(BANK_MACRO) 8]
 set bays {}
 for {set index 0} {$index < 7} {incr index} {
@@ -25,7 +25,7 @@ for {set index 0} {$index < 7} {incr index} {
   set x0 [expr {[$west xMax] + $halo}]
   set x1 [expr {[$east xMin] - $halo}]
   if {$x1 - $x0 >= 2 * $repeater_width && $index % 2 == 1} {
-    lappend bays [list $x0 [$west yMin] $x1 [$west yMax]]
+    lappend bays [list $x0 [expr {[$west yMin] - $halo}] $x1 [expr {[$west yMax] + $halo}]]
   }
 }
 if {[llength $bays] != [llength $::env(REPEATER_PAIRS)]} {
@@ -40,14 +40,14 @@ proc bay_rows {bay} {
   set caps {}
   foreach inst [[ord::get_db_block] getInsts] {
     set box [$inst getBBox]
-    if {[$inst isPlaced] && [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+    if {[$inst isPlaced] && [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
       dict lappend caps [$box yMin] [list [$box xMin] [$box xMax]]
     }
   }
   set rows {}
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} {
       continue
     }
     set start [$box xMin]
