@@ -135,4 +135,3 @@ export DRT_END_ITERATION = 64
 # ECO
 export ECO_HOLD_MARGIN = 3                # ps
 export ECO_SLEW_MARGIN = 10               # percent, slew and capacitance
-export ECO_FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

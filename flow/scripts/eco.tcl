@@ -43,7 +43,9 @@ foreach inst [$block getInsts] {
   if {[$master getType] eq "CORE_SPACER"} {
     lappend fills [list [$inst getName] $master [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
   } else {
-    dict set placed [$inst getName] [list [$inst getLocation] [$master getName]]
+    set box [$inst getBBox]
+    dict set placed [$inst getName] [list [$inst getLocation] [$master getName] \
+      [list [$box yMin] [$box xMin] [$box xMax] [$inst getOrient]]]
   }
 }
 global_route -start_incremental
@@ -89,40 +91,84 @@ foreach name [dict keys $placed] {
 
 # FILL
 # Every fill cell that no new, resized or moved cell overlaps goes back where it was.
-# The gaps left get plain filler cells, because a decap cell placed anew would land on
-# routed M1 wires.
-set changed_boxes {}
+# The space that the changes freed and left empty gets plain filler cells of the flavour
+# that stood there, because a decap cell placed anew would land on routed M1 wires, and
+# the legalizer's own fill takes no notice of fill put back by script.
+proc add_span {spans_name row span} {
+  upvar $spans_name spans
+  dict lappend spans $row $span
+}
+
+set occupied {}
+set freed {}
+set filled {}
 foreach change $changes {
-  set inst [$block findInst [lindex $change 1]]
-  if {[lindex $change 0] ne "removed"} {
-    set box [$inst getBBox]
-    dict lappend changed_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  lassign $change kind name
+  if {$kind ne "new"} {
+    lassign [lindex [dict get $placed $name] 2] y x0 x1 orient
+    add_span freed $y [list $x0 $x1 [lindex [dict get $placed $name] 1] $orient]
+  }
+  if {$kind ne "removed"} {
+    set box [[$block findInst $name] getBBox]
+    add_span occupied [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
+
+proc overlaps {spans row x0 x1} {
+  if {[dict exists $spans $row]} {
+    foreach span [dict get $spans $row] {
+      if {[lindex $span 0] < $x1 && $x0 < [lindex $span 1]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set restored 0
 foreach fill $fills {
   lassign $fill name master location orient status
   lassign $location x y
   set x1 [expr {$x + [$master getWidth]}]
-  set free 1
-  if {[dict exists $changed_boxes $y]} {
-    foreach span [dict get $changed_boxes $y] {
-      if {[lindex $span 0] < $x1 && $x < [lindex $span 1]} {
-        set free 0
-        break
+  if {[overlaps $occupied $y $x $x1]} {
+    add_span freed $y [list $x $x1 [$master getName] $orient]
+    continue
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  incr restored
+}
+
+# Each freed span less the changed cells' new places, in whole sites.
+set site [[lindex [$block getRows] 0] getSpacing]
+set plain_fill 0
+dict for {y spans} $freed {
+  foreach span $spans {
+    lassign $span x0 x1 master_name orient
+    regexp {_ASAP7_75t_([A-Z]+)$} $master_name -> flavour
+    set wide [[ord::get_db] findMaster FILLER_ASAP7_75t_$flavour]
+    set narrow [[ord::get_db] findMaster FILLERxp5_ASAP7_75t_$flavour]
+    for {set x $x0} {$x < $x1} {incr x $site} {
+      if {[overlaps $occupied $y $x [expr {$x + $site}]] || [overlaps $filled $y $x [expr {$x + $site}]]} {
+        continue
       }
+      set master [expr {$x + 2 * $site <= $x1 && ![overlaps $occupied $y $x [expr {$x + 2 * $site}]]
+        && ![overlaps $filled $y $x [expr {$x + 2 * $site}]] ? $wide : $narrow}]
+      set inst [odb::dbInst_create $block $master "eco_fill_$plain_fill"]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      add_span filled $y [list $x [expr {$x + [$master getWidth]}]]
+      if {$master eq $wide} {
+        incr x $site
+      }
+      incr plain_fill
     }
   }
-  if {$free} {
-    set inst [odb::dbInst_create $block $master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus $status
-    incr restored
-  }
 }
-filler_placement $::env(ECO_FILL_CELLS)
-puts "ECO: [expr {[llength $fills] - $restored}] of [llength $fills] fill cells gave way, the gaps took plain filler"
+puts "ECO: [expr {[llength $fills] - $restored}] of [llength $fills] fill cells gave way, $plain_fill plain filler cells fill the space left"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
