@@ -116,6 +116,23 @@ check-clock-fault: $(CHECK_CLOCK_FAULT_ODB) $(CHECK_CLOCK_ODB)
 	      || { echo "check-clock-fault: the tight limits did not fail on $$item"; exit 1; }; \
 	  done
 	@echo "check-clock-fault: the tight limits failed on insertion and spread of both clocks, as they must"
+	CHECK_ODB=$(CHECK_CLOCK_ODB) CHECK_CORNER=ff CHECK_LIMITS=tests/cases/check_clock_tight.mk $(CHECK_OPENROAD) \
+	  scripts/check_clock.tcl > $(REPORTS_DIR)/check_clock_tight_ff.txt 2>&1; \
+	  status=$$?; grep -E $(CHECK_LINES) $(REPORTS_DIR)/check_clock_tight_ff.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL core_clk insertion at FF:' $(REPORTS_DIR)/check_clock_tight_ff.txt \
+	    && grep -q '^FAIL core_clk spread at FF:' $(REPORTS_DIR)/check_clock_tight_ff.txt; then \
+	    echo "check-clock-fault: the tight limits failed at FF alone, as they must"; \
+	  else \
+	    echo "check-clock-fault: the tight limits did not fail at FF alone (status $$status)"; exit 1; \
+	  fi
+	CHECK_ODB=$(CHECK_CLOCK_ODB) CHECK_CORNER=ss CHECK_SPEF=tests/cases/no_such.spef CHECK_LIMITS=$(CHECK_CLOCK_LIMITS) \
+	  $(CHECK_OPENROAD) scripts/check_clock.tcl > $(REPORTS_DIR)/check_clock_no_spef.txt 2>&1; \
+	  status=$$?; grep -E $(CHECK_LINES) $(REPORTS_DIR)/check_clock_no_spef.txt; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL input: tests/cases/no_such.spef is missing' $(REPORTS_DIR)/check_clock_no_spef.txt; then \
+	    echo "check-clock-fault: a missing parasitics file failed the check, as it must"; \
+	  else \
+	    echo "check-clock-fault: a missing parasitics file did not fail the check (status $$status)"; exit 1; \
+	  fi
 
 # CROSSBAR
 # The SUMMARY line is the crossbar column of the runs table.

@@ -81,20 +81,24 @@ NumPy and pytest. `make model` needs Debian's `rumur`.
 
     make test
 
-It runs the reference model's tests, every bench run in Verilator, the
-project's own checks (`make checks`: a four-state start-up simulation in Icarus
-and the latency probe, each also run once on a bad input), `signoff
-run signoff/omsk_kvg.toml --only lock,design,bench,coverage,mutants,goals`,
-synthesis and the flow through global placement, `signoff run --early` on that
-database, and the physical check of the floorplan and scan targets, including
-its run on a deliberately wrong settings file. CI (`.ci/run`) installs what
-these use and calls it.
+It runs three parts side by side, each with its own log in `build/ci` and a
+pinned share of the 15 cores: the reference model's tests, every bench run in
+Verilator and the project's own checks (`make checks`: a four-state start-up
+simulation in Icarus, the latency probe and the hand-off view checks, each also
+run once on a bad input); `signoff run signoff/omsk_kvg.toml --only
+lock,design,bench,coverage,mutants`; and synthesis with the flow through global
+placement. Once that database is written, `signoff run --early` on it, the
+physical check of the floorplan and scan targets (also on a deliberately wrong
+settings file) and `signoff run --only bench,placement,goals` on it, which
+gives the die area for its goal, run side by side as well. CI (`.ci/run`)
+installs what these use and calls it. A clean clone took 1,305 s on a loaded
+machine.
 
-`make signoff` builds every stage from synthesis to the GDS, runs the
-project's own checks (`make own-checks`), writes the hand-off views and then
-runs the whole sign-off run. The
-own checks cover what the sign-off command does not measure, and each also runs
-once on a bad input that must fail it:
+`make signoff` builds every stage from synthesis to the GDS, then runs the
+whole sign-off run with `--record` beside the project's own checks (`make
+own-checks`), the hand-off views and the hold-buffer report. The own checks
+cover what the sign-off command does not measure, and each also runs once on a
+bad input that must fail it:
 
 | check | what it measures |
 |---|---|
@@ -102,11 +106,16 @@ once on a bad input that must fail it:
 | `check-latency` | the 20-cycle latency on the workload run |
 | `check-vt` | SLVT share of the cells, at most 35% |
 | `check-utilization` | outline, aspect ratio, 48% sizing and the final utilization |
-| `check-clock` | insertion delay and spread of register clock arrival at SS and FF |
+| `check-clock` | insertion delay and spread of register clock arrival after the tree |
+| `check-clock-final` | the same on the final layout with its extracted parasitics, SS and FF each in a session of its own |
 | `check-crossbar` | global-route overflow and wire length of the crossbar nets |
 | `check-physical-stitched` | floorplan, pins and the eight chains on the stitched database |
 | `check-scan` | scan shift simulation of the stitched netlist through every chain |
-| `check-handoff` | the LEF, Liberty and netlist views agree on every pin and direction |
+| `check-scan-final` | the same on the final netlist, with the tree and the hold buffers in the chains |
+| `check-handoff` | the LEF, Liberty, netlist and pin order agree on every pin, the LEF is obstructed on M1 to M7, and every port's SS arcs fit its budget |
+
+`make hold-report` is a report, not a check: hold buffers by endpoint class and
+clock gate, with their area and leakage.
 
 Other targets: `make sim`, `make vectors`, `make model`, `make checks`, and
 each stage: `make synth`, `floorplan`, `global-place`, `place`, `stitch`, `cts`, `grt`,
