@@ -179,9 +179,9 @@ of the pass-through.
        with placement parasitics. The specification's model gives 451 ps for
        178.8 um, over the 320 ps limit.
      - high
-     - Open. The east flops must be placed in the east column at their
-       pins' height and fixed before global placement, as the repeaters are,
-       or kept there by a region.
+     - After global placement each east flop, with the inverter and port
+       buffer behind it, is put 4 um inside the east edge at its pin's
+       height. In the next trial the third segments were 74.0 to 77.7 um.
      - segment lengths and slews of the global placement database, sign-off
        slew at SS on the extracted layout
    * - F3
@@ -192,8 +192,8 @@ of the pass-through.
        that straddle the bank edges, among them the east flops
        ``pass_out[23]`` (bay 0) and ``pass_out[39]`` (bay 1).
      - low
-     - Open. Fill every row piece between the bay's edges over the bank
-       height and both halos.
+     - ``repeaters.tcl`` fills every row piece of the bay over the bank
+       height and both halos, 327 a bay in the next trial.
      - count of cells other than repeaters, taps and fill in the bays, not
        in a check yet
    * - F4
@@ -204,8 +204,9 @@ of the pass-through.
        nets of 273 to 277 um, so the routing sets the slew as much as the
        length, and L of at most 130 um is not a bound.
      - low
-     - Open. The specification should state the model as an envelope of
-       r07's worst net and give the measured segment lengths.
+     - The specification states the model as an envelope of r07's worst
+       net and gives the measured segment lengths. The extracted slew of the
+       next run decides.
      - sign-off slew at SS on the extracted layout
    * - F5
      - Checked the first two segments in the second trial. The first
@@ -216,8 +217,9 @@ of the pass-through.
        was 1.77 times its worst placement estimate (995 against 561 ps),
        which puts the first repeaters near 259 ps, at the 80% target.
      - low
-     - None for the second segment. The first has no margin left if the
-       west flops move further east.
+     - Each west flop, with its inverter, is put beside the bank row at its
+       pin's height after global placement. In the next trial the first
+       segment was 52.3 to 58.2 um.
      - sign-off slew at SS on the extracted layout
    * - F6
      - Each bay takes 1,120 pin connections from M6 down to M1 in row pieces

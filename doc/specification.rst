@@ -467,8 +467,16 @@ and the driver's share with the length, so we split the figure into about
 about 850 (L/276)\ :sup:`2` + 145 (L/276) ps. We hold the pass-through pins to
 80% of the limit (256 ps) after extraction, so that a later ECO keeps room,
 which gives L of at most 130 um. Two repeaters are therefore needed, and one is
-not enough (two segments of 138 um give about 285 ps). The bays east of P0 and
-P2 lie near one third and two thirds of the net.
+not enough (two segments of 138 um give about 285 ps). The model is an
+envelope of r07's worst net: on nets of the same length r07's slews ranged
+from 575 to 995 ps, so routing sets the slew as much as the length does, and
+the extracted slew decides.
+
+The bays east of P0 and P2 lie at about a third and three quarters of the
+net. After global placement each west flop and its inverter are put beside
+the bank row, and each east flop with the cells to its pin 4 um inside the
+east edge, both at the pin's height. The segments are then 52 to 58 um,
+107 um and 74 to 78 um long.
 
 The clock tree is built from ``BUFx12`` with clock wires estimated on M5. The
 SRAM clock pins are taken off the net before the tree is built and put on the
