@@ -27,6 +27,10 @@ r07   90ad145    16      placement    +1.0      0.0        +11.9      n/a       
 r07   90ad145    16      clock tree   +1.6      0.0        -1.7 FF    n/a        n/a    n/a           r07_routed_layout_and_signoff.rst
 r07   90ad145    16      global rt.   +0.1      0.0        +4.3 FF    0          n/a    n/a           r07_routed_layout_and_signoff.rst
 r07   90ad145    16      detail rt.   +12.0     0.0        +1.9 FF    0          0      13,813        r07_routed_layout_and_signoff.rst
+r08   387ae4f    16      placement    +5.9      0.0        +11.8      n/a        n/a    13,295        r08_repeaters_and_clean_signoff.rst
+r08   387ae4f    16      clock tree   +0.3      0.0        -15.6 FF   n/a        n/a    n/a           r08_repeaters_and_clean_signoff.rst
+r08   387ae4f    16      global rt.   +0.2      0.0        -8.6 FF    0          n/a    n/a           r08_repeaters_and_clean_signoff.rst
+r08   387ae4f    16      detail rt.   -8.1      -21.3      -7.1 FF    0          0      13,839        r08_repeaters_and_clean_signoff.rst
 ===== ========== ======= ============ ========= ========== ========== ========== ====== ============= =========================
 
 Area is the standard-cell area without macros (11,938 um2 for the ten
@@ -36,6 +40,9 @@ count is the router's own after the second. r07's detailed-route row gives the
 flow's slacks on its own extraction of the routed layout, and the router's
 violation count; the sign-off run's figures are in its record. The global route of r04 ran without overflow iterations, because with them it had
 not converged after half an hour; it is no basis for detailed routing.
+r08's placed area includes about 560 um2 of fixed fill in the two repeater
+bays, and its detailed-route row is the routed layout without the ECO, whose
+detailed route stopped (see the record).
 
 The crossbar report (``make check-crossbar``: global-route overflow and wire
 length of the nets on the staging banks' read, write and address pins and of
@@ -48,4 +55,5 @@ r04   3,109 nets, 167,919 um, 1,179 overflow in 891 gcells (no extra iterations)
 r05   3,113 nets, 173,124 um, no overflow
 r06   3,104 nets, 169,513 um, no overflow
 r07   3,104 nets, 179,907 um, no overflow (global route of the finished layout)
+r08   3,104 nets, 190,375 um, no overflow
 ===== ====================================================================

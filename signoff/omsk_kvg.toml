@@ -134,3 +134,20 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the raw resets to every flop in shift mode, where the tester holds them (Omsk-KVG specification, Modes and scan)"
 
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "handoff/omsk_kvg.lef"
+built = "build/flow/handoff/omsk_kvg.lef"
+
+[[rebuilt]]
+committed = "handoff/omsk_kvg_ss.lib"
+built = "build/flow/handoff/omsk_kvg_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/omsk_kvg_ff.lib"
+built = "build/flow/handoff/omsk_kvg_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/omsk_kvg_pins.txt"
+built = "build/flow/handoff/omsk_kvg_pins.txt"

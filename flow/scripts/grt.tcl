@@ -4,7 +4,12 @@ source [file join [file dirname [info script]] stage.tcl]
 set ::clock_tree_built 1
 open_stage 4_1_cts {ss ff}
 set block [ord::get_db_block]
-set start_count [llength [$block getInsts]]
+set start_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    incr start_count
+  }
+}
 
 # LAYERS
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -8,47 +8,60 @@ array, runs an online softmax, and streams BF16 probabilities and rescale
 factors south with the V vectors. The macro is one flat ASAP7 block at
 1.06 GHz (943 ps) with ten SRAM macros.
 
-![routed layout](runs/images/r07_routed.png)
+![routed layout](runs/images/r08_routed.png)
 
 ## Status
 
-The design is not signed off. Run r07 (flow of commit e72f64f, RTL of
-32d2b7e, frozen at 76f767b) took it to a routed layout and GDS, and the whole
-sign-off run on that GDS ended SIGNOFF FAIL, with 26 checks passed and two
-failed: electrical (slew on the pass-through nets) and sdc (the scan ports'
-functional-mode budget, which the sign-off configuration now lists). Both stand
-in `signoff/pending` with their figures. The bench runs at `LANES = 16`.
+The design is not signed off. Run r08 (`make signoff` on a fresh clone of
+commit 387ae4f, RTL frozen at 76f767b) placed two repeaters on each of the 560
+pass-through nets and routed the layout clean, but its ECO stage stopped in
+the detailed route on a pin without an access point (`DRT-1231`). The stages
+after it and the whole sign-off run were made on the routed layout without
+the ECO, and the run ended SIGNOFF FAIL with 26 checks passed and two failed, slack and electrical. The sdc check, which failed in r07, passed, and so did clocks, routing, drc, lvs and ir. The open items stand in
+`signoff/pending` with their figures, and `runs/r08_repeaters_and_clean_signoff.rst`
+has the record. The bench runs at `LANES = 16`.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 943 ps at SS, setup and hold in both modes at every corner | setup +12.0 ps at SS, hold +1.9 ps at FF, on extracted parasitics with 5% OCV | sign-off run of r07 |
-| routing on M2 to M7, DRC and LVS | detailed route clean after 8 iterations; routing, drc and lvs pass | run r07, sign-off run |
-| slew, capacitance and fanout | 560 pins over the 320 ps slew limit at SS, 522 of them on the unbuffered pass-through nets (worst 995 ps) | sign-off run of r07, pending |
-| static IR drop within 3% | VDD 0.99%, VSS 0.93% at 115.7 mW (TT, workload) | sign-off run of r07 |
+| core clock 943 ps at SS, setup and hold in both modes at every corner | setup -8.1 ps at SS (3 endpoints), hold -7.1 ps at FF (3 endpoints), which the ECO stage was to repair | sign-off run of r08, pending |
+| routing on M2 to M7, DRC and LVS | detailed route clean after 6 iterations; routing, drc and lvs pass | run r08, sign-off run |
+| slew, capacitance and fanout | 20 pins over the 320 ps slew limit at SS (worst 361 ps), 2 of them at a pass-through repeater (345 ps); 560 pins and 995 ps in r07 | sign-off run of r08, pending |
+| static IR drop within 3% | VDD 0.57%, VSS 0.47% at 117.0 mW (TT, workload) | sign-off run of r08 |
 | sustained 4,096 tokens within 4096 x 128/LANES + 1,800 = 34,568 cycles | 32,833 cycles (overhead 65) | bench `workload`, sign-off goal |
 | the same at the memory-latency bound | 32,871 cycles at L = 850 | bench `bound` |
 | the same with beats interleaved over 8 IDs | 32,873 cycles | bench `interleave` |
+| the same with runs of one bank half over 16 outstanding bursts (review case C5) | 33,489 cycles | bench `skew` |
 | latency at most 20 cycles from the last K read | 18 cycles for every one of 4,096 tokens | `make check-latency` on the workload run |
 | one token every max(4, 128/LANES) cycles | 8 cycles at 16 lanes | bench `workload` output-gap check |
-| about 50,000 cells | 87,699 at synthesis, 102,692 routed without fill and taps (100,000 is the sign-off bar at synthesis) | run r07 |
-| SLVT at most 35% of cells | 10.3% of the routed cells | run r07, `make check-vt` |
-| outline 1.6:1 at 48% | 280.37 x 175.50 um, 48.0% | run r07, `make check-utilization` |
-| eight scan chains within 5% | 2,008 to 2,009 flops, every chain shifted in simulation | run r07, `make check-scan` |
-| clock skew and insertion | core_clk registers 372.7 to 444.6 ps at SS (spread 71.9 ps) after the tree | run r07, `make check-clock` |
-| crossbar nets | 3,104 nets, 179,907 um, no overflow | run r07, `make check-crossbar` |
-| bench, coverage, mutants, gate-level simulation | 10 of 10 runs pass; lines 98.9%, branches 98.5%; mutants 29 of 30 and 18 of 20; gatesim 20 of 20 | sign-off run of r07 |
+| about 50,000 cells | not met: 87,699 at synthesis, 101,813 routed without fill and taps. The 50,000 is an estimate. Most of the count is flip-flop storage that the function needs (AXI holding queues, query buffers, output skid, descriptors and the 2 x 560 pass-through stages), and nothing is padded or cut to move it | run r08 |
+| outline 1.6:1 at 48% (die area at most 49,250 um2) | 280.37 x 175.50 um (49,205 um2), 48.0% | run r08, `make check-utilization`, sign-off goal |
+| SLVT at most 35% of cells | 10.3% of the routed cells | run r08, `make check-vt` |
+| eight scan chains within 5% | 2,008 to 2,009 flops; every chain shifted in simulation of the stitched and of the final netlist | run r08, `make check-scan`, `make check-scan-final` |
+| clock skew and insertion | core_clk registers 331.5 to 426.0 ps at SS on the extracted layout, a spread of 94.5 ps against our limit of 94 ps; 74.6 ps at FF | run r08, `make check-clock-final` |
+| crossbar nets | 3,104 nets, 190,375 um, no overflow | run r08, `make check-crossbar` |
+| bench, coverage, mutants, gate-level simulation | 11 of 11 runs pass; lines 98.9%, branches 98.5%; mutants 29 of 30 and 18 of 20; gatesim 22 of 22 | sign-off run of r08 |
 
-The routed layout has one known fault class. Each of the 560 pass-through
-bits crosses the die as one unbuffered net of about 275 um from an `INVx4`
-beside the west flop, and the wire's resistance sets a slew of up to 995 ps at
-the east flop, which meets setup with 380 ps to spare but breaks the library's
-320 ps limit. A stronger driver does not cure it (an `INVx13` gives 894 ps).
-The cure is a repeater halfway along each net, which needs room in the bank
-row's channels or a route around the row, and is the next layout change. The
-record `runs/r07_routed_layout_and_signoff.rst` has the figures.
+The repeaters cured the pass-through slew of r07: at SS the first repeaters'
+inputs see at most 168 ps and the east flops at most 166 ps. At the second
+repeaters the median is 107 ps, but 12 of 560 inputs exceed the 256 ps that
+the floorplan aimed at and 2 exceed the limit (345 ps on nets with about 30%
+more wire capacitance than their straight length gives). The remaining misses
+are the ECO stage's work: the slew pins, the three setup and three hold
+endpoints, and the router's stop on a pin that a repair cell crowded.
 
 RTL freeze: the RTL is frozen at commit 76f767b. It has not changed since
 32d2b7e. Later changes go in as ECOs.
+
+Hold buffers at the clock tree fell from 12,938 (r07) to 9,790 with a 5 ps
+repair margin. `make hold-report` shows their cause: about half delay input
+ports whose registers capture 38 to 68 ps after the mean clock arrival that
+the port budgets count from, a third sit on scan links between clock leaves,
+and the rest on SRAM inputs. The further fixes are in the r08 record.
+
+At `LANES = 32` (not the built configuration) a trial outside the repository
+failed the workload run's output-gap check and took 24,640 cycles against its
+limit of 18,184, which contradicts the specification's bound at 32 lanes. The
+design is built and judged at 16 lanes only, and this has not been looked into.
 
 The three mutants that survive (the error-event flops of `kvg_axi_rx` without
 reset, a query-buffer write enable and the V tile address update) change
@@ -69,6 +82,7 @@ The reasons are in `runs/b01_bench_and_mutants.rst`.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
+| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r08 |
 
 ## Tools
 
