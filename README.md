@@ -17,9 +17,12 @@ commit 387ae4f, RTL frozen at 76f767b) placed two repeaters on each of the 560
 pass-through nets and routed the layout clean, but its ECO stage stopped in
 the detailed route on a pin without an access point (`DRT-1231`). The stages
 after it and the whole sign-off run were made on the routed layout without
-the ECO, and the run ended SIGNOFF FAIL with 26 checks passed and two failed, slack and electrical. The sdc check, which failed in r07, passed, and so did clocks, routing, drc, lvs and ir. The open items stand in
-`signoff/pending` with their figures, and `runs/r08_repeaters_and_clean_signoff.rst`
-has the record. The bench runs at `LANES = 16`.
+the ECO, and the run ended SIGNOFF FAIL with 26 checks passed and two
+failed, slack and electrical. The sdc check, which failed in r07, passed, and
+so did clocks, routing, drc, lvs and ir. Our own clock checks fail on the
+register clock spread at SS. The open items stand in `signoff/pending` with
+their figures, and `runs/r08_repeaters_and_clean_signoff.rst` has the record.
+The bench runs at `LANES = 16`.
 
 | target (specification) | measured | source |
 |---|---|---|
@@ -45,9 +48,10 @@ The repeaters cured the pass-through slew of r07: at SS the first repeaters'
 inputs see at most 168 ps and the east flops at most 166 ps. At the second
 repeaters the median is 107 ps, but 12 of 560 inputs exceed the 256 ps that
 the floorplan aimed at and 2 exceed the limit (345 ps on nets with about 30%
-more wire capacitance than their straight length gives). The remaining misses
-are the ECO stage's work: the slew pins, the three setup and three hold
-endpoints, and the router's stop on a pin that a repair cell crowded.
+more wire capacitance than their straight length gives). Those nets are kept
+from the repair, so they need a layer rule or a stronger repeater. The other
+18 slew pins and the three setup and three hold endpoints are the ECO stage's
+work, once its router no longer stops on a pin that a repair cell crowded.
 
 RTL freeze: the RTL is frozen at commit 76f767b. It has not changed since
 32d2b7e. Later changes go in as ECOs.
