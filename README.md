@@ -109,8 +109,8 @@ placement. Once that database is written, `signoff run --early` on it, the
 physical check of the floorplan and scan targets (also on a deliberately wrong
 settings file) and `signoff run --only bench,placement,goals` on it, which
 gives the die area for its goal, run side by side as well. CI (`.ci/run`)
-installs what these use and calls it. A clean clone took 1,305 s on a loaded
-machine.
+installs what these use and calls it. On a clean clone of commit 03f1981 it
+took 20 minutes 14 seconds, of which the parts took 1,211 s.
 
 `make signoff` builds every stage from synthesis to the GDS, then runs the
 whole sign-off run with `--record` beside the project's own checks (`make
