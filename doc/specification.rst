@@ -491,7 +491,12 @@ level above the nearest register leaf afterwards, on the net that feeds that
 leaf's buffer, because the tree builder would otherwise clock them on a short
 tree of their own, well ahead of their registers. One level above the leaf,
 the SRAMs' 50 ps of input hold takes fewer hold buffers (8,629 against 9,756
-at the tree, on r08's placement) and costs no setup there. Nets of
+at the tree in r10 and r09) and costs no setup there; r10 met hold at FF on the
+routed layout without an ECO (+0.4 ps). The SRAM clock pins load the nets that
+they hang on, and the leaves under those nets arrive up to 12 ps later than
+the others: the register spread on the tree rose from 87.1 to 98.2 ps at SS,
+over the project's own limit of 94 ps, and 93.3 ps on r10's extracted final
+layout. Nets of
 the tree that drive only tree cells get a rule of double spacing at the default
 width. Double width was tried and left out, because the router could not join
 the wide wires to the buffer pins with plain rectangles (M2 to M5 rect-only

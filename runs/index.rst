@@ -35,6 +35,14 @@ r09   f9ac7a0    16      placement    +5.9      0.0        +11.8      n/a       
 r09   f9ac7a0    16      clock tree   +0.2      0.0        -15.6 FF   n/a        n/a    n/a           r09_m6_branch_buffers_and_eco.rst
 r09   f9ac7a0    16      global rt.   +10.2     0.0        +5.0 FF    0          n/a    n/a           r09_m6_branch_buffers_and_eco.rst
 r09   f9ac7a0    16      detail rt.   +22.7     0.0        -2.9 FF    0          0      13,855        r09_m6_branch_buffers_and_eco.rst
+r10   7c7413e    16      placement    +5.9      0.0        +11.8      n/a        n/a    13,295        r10_sram_clock_and_clean_route.rst
+r10   7c7413e    16      clock tree   +0.2      0.0        -15.8 FF   n/a        n/a    n/a           r10_sram_clock_and_clean_route.rst
+r10   7c7413e    16      global rt.   +10.2     0.0        +5.0 FF    0          n/a    n/a           r10_sram_clock_and_clean_route.rst
+r10   7c7413e    16      detail rt.   +23.2     0.0        +0.4 FF    0          0      13,755        r10_sram_clock_and_clean_route.rst
+r11   39b6013    16      placement    +5.9      0.0        +11.8      n/a        n/a    13,295        r11_fresh_clone_of_the_release.rst
+r11   39b6013    16      clock tree   +0.2      0.0        -15.8 FF   n/a        n/a    n/a           r11_fresh_clone_of_the_release.rst
+r11   39b6013    16      global rt.   +10.3     0.0        +5.0 FF    0          n/a    n/a           r11_fresh_clone_of_the_release.rst
+r11   39b6013    16      detail rt.   +24.0     0.0        +0.0 FF    0          0      n/a           r11_fresh_clone_of_the_release.rst
 ===== ========== ======= ============ ========= ========== ========== ========== ====== ============= =========================
 
 Area is the standard-cell area without macros (11,938 um2 for the ten
@@ -47,7 +55,8 @@ not converged after half an hour; it is no basis for detailed routing.
 r08's placed area includes about 560 um2 of fixed fill in the two repeater
 bays, and its detailed-route row is the routed layout without the ECO, whose
 detailed route stopped (see the record). So is r09's, whose ECO route did not
-converge.
+converge. r10's routed layout needed no ECO, and its row is the layout that sign-off
+judged.
 
 The crossbar report (``make check-crossbar``: global-route overflow and wire
 length of the nets on the staging banks' read, write and address pins and of
@@ -62,4 +71,5 @@ r06   3,104 nets, 169,513 um, no overflow
 r07   3,104 nets, 179,907 um, no overflow (global route of the finished layout)
 r08   3,104 nets, 190,375 um, no overflow
 r09   3,104 nets, 166,449 um, no overflow
+r10   3,104 nets, 168,145 um, no overflow
 ===== ====================================================================

@@ -1,0 +1,51 @@
+r11: a fresh clone of the release's flow files
+==============================================
+
+``make signoff`` on a fresh clone of commit 39b6013 with an empty build
+folder, 14 threads, started while r10's sign-off run was ending. 39b6013
+differs from r10's commit 7c7413e only in the committed hand-off views and
+the pending list, which no stage reads, so this run was to rebuild r10's
+layout and end SIGNOFF PASS with views equal to the committed ones.
+
+It did not repeat r10
+---------------------
+
+Every database up to the stitched placement (``1_synth.odb`` to
+``3_3_stitch.odb``) had the same SHA-1 as r10's. The tree stage's database
+differed. Its log equals r10's line for line, every repair table and the
+summary included (8,629 hold buffers, setup +0.2 ps, hold at FF -15.8 ps on
+328 endpoints), up to the stage's last ``optimize_mirroring``, which mirrored
+38,514 cells where r10's mirrored 38,517 (HPWL after 722,571.0 against
+722,571.2 um, the same 732,123.0 um before). Two sessions of
+``optimize_mirroring`` on r10's saved tree database, started side by side,
+mirrored the same 5,948 cells each, so the command does not differ on every
+call; why it did here was not found. From there the runs part:
+
+=========================== ================== ==================
+figure                      r10                r11
+=========================== ================== ==================
+tree (summary)              equal              equal
+hold endpoints, GRT round 1 1,100              1,146
+global-route repair cells   1,461              1,650
+setup / hold FF, global rt. +10.2 / +5.0 ps    +10.3 / +5.0 ps
+detailed route              0 after 7 it.,     0 after 8 it.,
+                            64 min             74 min
+routed, extracted (flow)    +23.2 / +0.4 ps    +24.0 / +0.0 ps
+slew pins over the limit    0                  1 (1.5 ps over)
+=========================== ================== ==================
+
+The stages up to the global route ran beside CI (``.ci/run`` on a clean clone
+of 39b6013) and the repeated sign-off run of r10's build; the detailed route
+ran alone, apart from short timing scripts.
+
+ECO stage
+---------
+
+The routed layout failed the slew check on one pin, so the ECO stage
+repaired: 4 slew nets (5 buffers, 1 cell resized) and, with its 3 ps hold
+margin, 37 hold endpoints (37 buffers). This is the first whole run whose ECO
+took the clock trunks' rule off before its detailed route.
+
+When this record was written (11:15 UTC) the ECO's detailed route was
+running; its outcome, the final layout and the sign-off run of r11 are not in
+this record.

@@ -8,78 +8,81 @@ array, runs an online softmax, and streams BF16 probabilities and rescale
 factors south with the V vectors. The macro is one flat ASAP7 block at
 1.06 GHz (943 ps) with ten SRAM macros.
 
-![routed layout](runs/images/r09_routed.png)
+![routed layout](runs/images/r10_routed.png)
 
 ## Status
 
-The design is not signed off. Run r09 (`make signoff` on a fresh clone of
-commit f9ac7a0, RTL frozen at 76f767b) routed the layout clean with every
-pass-through pin inside its slew aim, setup met with 21.6 ps to spare and the
-own clock checks passing, but its ECO stage's detailed route did not converge
-and was stopped by hand twice (the second time with the fix of commit
-e237736). The stages after it and the whole sign-off run were made on the
-routed layout without the ECO, and the run ended SIGNOFF FAIL with 26 checks
-passed: slack failed on hold at FF (-2.9 ps on 12 SRAM write-data inputs),
-electrical is open on four slew pins, and rebuilt failed because `make
-signoff` then built the hand-off views beside the sign-off run instead of
-ahead of it (fixed since; `signoff run --only rebuilt` on r09's build passes
-with r09's views, which are committed). sdc, clocks, routing, drc, lvs and ir
-passed. The open items stand in `signoff/pending` with their figures, and
-`runs/r09_m6_branch_buffers_and_eco.rst` has the record. The bench runs at
-`LANES = 16`.
+Run r10 (`make signoff` on a fresh clone of commit 7c7413e with an empty build
+folder, one invocation, 14 threads, RTL frozen at 76f767b) routed the layout
+clean with every slew, setup and hold check met, so its ECO stage had nothing
+to repair. Its own sign-off run ended SIGNOFF FAIL on committed files only: the
+two rows that r09 had left in `signoff/pending` had nothing failing under them,
+and `rebuilt` compared the new Liberty views with r09's. Commit 39b6013 holds
+r10's hand-off views and an empty pending list, and 33861bd its figures
+(`runs/signoff.csv`) and pictures. The sign-off run repeated on r10's build at
+33861bd, with `--release`, ended `SIGNOFF PASS omsk_kvg: 30 passed; not
+applicable: frozen, antenna, levels, faults` (rebuilt 4 of 4, record 23 of
+23). Record: `runs/r10_sram_clock_and_clean_route.rst`.
 
-Since r09 the flow hangs each SRAM clock pin one level up the tree (a trial on
-r08's placement: hold buffers at the tree 9,756 to 8,629, setup unchanged); no
-routed run has used it yet.
+Run r11 (`make signoff` on a fresh clone of 39b6013, whose flow files equal
+r10's) did not repeat r10. Every database up to the stitched placement was
+bit-identical; the first difference came in the tree stage, where
+`optimize_mirroring` mirrored 38,514 cells against r10's 38,517 from the same
+logged state, and from there the layouts differ (global-route repair cells
+1,650 against 1,461). Its routed layout had one slew pin 1.5 ps over, so its
+ECO stage repaired. Record: `runs/r11_fresh_clone_of_the_release.rst`.
+
+One own check fails, and `make signoff` returns its status 2 for it:
+`check-clock` on the clock tree reads a register spread of 98.2 ps at SS on
+placement parasitics, over the project's own limit of 94 ps (a tenth of the
+period). The SRAM clock pins, hung one level up the tree to give the SRAMs'
+inputs hold time, load the nets of ten branch buffers and delay their leaves
+by up to 12 ps. On the extracted final layout the spread is 93.3 ps at SS and
+66.4 ps at FF (`check-clock-final` passes), and the sign-off run's port skew
+is 37.7 ps against 47.2. A stronger driver on those ten nets gave 88.4 ps in a
+trial; it is not in the flow, because it changes the layout and the views.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 943 ps at SS, setup and hold in both modes at every corner | setup +21.6 ps at SS; hold -2.9 ps at FF on 12 SRAM write-data inputs (+15.0 at SS, +6.5 at TT), which the ECO stage was to repair | sign-off run of r09, pending |
-| routing on M2 to M7, DRC and LVS | detailed route clean after 5 iterations; routing, drc and lvs pass | run r09, sign-off run |
-| slew, capacitance and fanout | 4 pins on two nets over the 320 ps slew limit at SS (worst 340 ps); every pass-through pin at most 173 ps (r08: 20 pins, 361 ps) | sign-off run of r09, `make pass-slew-report`, pending |
-| static IR drop within 3% | VDD 0.57% at 116.3 mW (TT, workload) | sign-off run of r09 |
+| core clock 943 ps at SS, setup and hold in both modes at every corner | setup +20.3 ps at SS (+141.3 TT, +205.9 FF); hold +0.4 ps at FF on an SRAM write-data input, +13.4 at SS, +7.1 at TT; shift setup +4,519 ps | sign-off run of r10 |
+| routing on M2 to M7, DRC and LVS | detailed route clean after 7 iterations; routing, drc and lvs pass | run r10, sign-off run |
+| slew, capacitance and fanout | 0 pins over; worst slew 308.4 ps at SS (limit 320), capacitance 11.3 fF (limit 23.0); every pass-through pin at most 223.9 ps (aim 256) | sign-off run of r10, `make pass-slew-report` |
+| static IR drop within 3% | VDD 0.57%, VSS 0.47% at 116.3 mW (TT, workload) | sign-off run of r10 |
 | sustained 4,096 tokens within 4096 x 128/LANES + 1,800 = 34,568 cycles | 32,833 cycles (overhead 65) | bench `workload`, sign-off goal |
 | the same at the memory-latency bound | 32,871 cycles at L = 850 | bench `bound` |
 | the same with beats interleaved over 8 IDs | 32,873 cycles | bench `interleave` |
 | the same with runs of one bank half over 16 outstanding bursts (review case C5) | 33,489 cycles | bench `skew` |
 | latency at most 20 cycles from the last K read | 18 cycles for every one of 4,096 tokens | `make check-latency` on the workload run |
 | one token every max(4, 128/LANES) cycles | 8 cycles at 16 lanes | bench `workload` output-gap check |
-| about 50,000 cells | not met: 87,699 at synthesis, 101,967 routed without fill and taps. The 50,000 is an estimate. Most of the count is flip-flop storage that the function needs (AXI holding queues, query buffers, output skid, descriptors and the 2 x 560 pass-through stages), and nothing is padded or cut to move it | run r09 |
-| outline 1.6:1 at 48% (die area at most 49,250 um2) | 280.37 x 175.50 um (49,205 um2), 48.0% | run r09, `make check-utilization`, sign-off goal |
-| SLVT at most 35% of cells | 10.4% of the routed cells | run r09, `make check-vt` |
-| eight scan chains within 5% | 2,008 to 2,009 flops; every chain shifted in simulation of the stitched and of the final netlist | run r09, `make check-scan`, `make check-scan-final` |
-| clock skew and insertion | core_clk registers 327.5 to 405.8 ps at SS on the extracted layout, a spread of 78.3 ps against our limit of 94 ps; 56.1 ps at FF; port skew 30.3 ps (limit 47.2) | run r09, `make check-clock-final`, sign-off clocks |
-| crossbar nets | 3,104 nets, 166,449 um, no overflow | run r09, `make check-crossbar` |
-| bench, coverage, mutants, gate-level simulation | 11 of 11 runs pass; lines 98.9%, branches 98.5%; mutants 29 of 30 and 18 of 20; gatesim 22 of 22 | sign-off run of r09 |
+| about 50,000 cells | not met: 87,699 at synthesis, 100,590 routed without fill and taps. The 50,000 is an estimate. Most of the count is flip-flop storage that the function needs (AXI holding queues, query buffers, output skid, descriptors and the 2 x 560 pass-through stages), and nothing is padded or cut to move it | run r10 |
+| outline 1.6:1 at 48% (die area at most 49,250 um2) | 280.37 x 175.50 um (49,205 um2), 48.0% | run r10, `make check-utilization`, sign-off goal |
+| SLVT at most 35% of cells | 10.5% of the routed cells | run r10, `make check-vt` |
+| eight scan chains within 5% | 2,008 to 2,009 flops; every chain shifted in simulation of the stitched and of the final netlist | run r10, `make check-scan`, `make check-scan-final` |
+| clock skew and insertion | core_clk registers 326.6 to 419.9 ps at SS on the extracted layout, a spread of 93.3 ps against our limit of 94 ps; 66.4 ps at FF; 98.2 ps on the tree (fails our limit, above); port skew 37.7 ps (limit 47.2) | run r10, `make check-clock`, `make check-clock-final`, sign-off clocks |
+| crossbar nets | 3,104 nets, 168,145 um, no overflow | run r10, `make check-crossbar` |
+| bench, coverage, mutants, gate-level simulation | 11 of 11 runs pass; lines 98.9%, branches 98.5%; mutants 29 of 30 and 18 of 20; gatesim 22 of 22 | sign-off run of r10 |
 
-Three causes of r08's misses were fixed in r09. The pass-through's middle
-segments had gone round the banks on M2 to M4, because the global route held
-back 15% of M6, the only horizontal layer over the banks: with M6 at full
-capacity the worst second-repeater input fell from 345 to 173 ps. A branch
-buffer of the clock tree stood 40 um from all its leaves at the east edge:
-moving such buffers to their leaves took the register spread from 101.0 to
-87.1 ps on the tree. The global-route repair now runs a second round with a
-setup margin, which left +10.2 ps of setup and +5.0 ps of hold at FF instead
-of +0.2 and -8.6.
-
-The ECO stage now repairs only where the extracted layout fails, locks the
-cells that it does not change and retries a detailed route that stops on a pin
-without access point. In r09 it repaired 6 slew nets and 93 hold endpoints,
-but its detailed route kept about 1,500 M1 and M2 spacing faults that did not
-move between iterations, and stopped on such pins again; joining the new
-cells' supply pins before the route (e237736) removed 278 of them. The rest
-are not yet explained. The record gives the next step.
+r09's misses were fixed in r10 at their causes. Hold at FF had failed by
+2.9 ps on SRAM write-data inputs after routing: the SRAM clock pins now hang
+one level above their nearest register leaf, and the tree's hold buffers fell
+from 9,756 to 8,629 (on SRAM inputs from 1,277 to 123); the routed layout met
+hold at FF by 0.4 ps. r09's four slew pins did not recur (worst 308.4 ps). The
+ECO route of r09 had kept about 1,500 M1 and M2 spacing faults between the
+supply rails and the clock trunks, whose double-spacing rule the router held
+again on the routed wires: the ECO now takes that rule off before its route
+(7c7413e). In a trial on r09's routed database that left 7 faults after two
+iterations, against 1,529; r10 needed no ECO, so no whole run has shown the
+ECO route converge yet.
 
 RTL freeze: the RTL is frozen at commit 76f767b. It has not changed since
 32d2b7e. Later changes go in as ECOs.
 
-Hold buffers at the clock tree: 9,756 in r09 (9,790 in r08, 12,938 in r07 with
-a 10 ps repair margin), 711.2 um2 and 9.2 uW of leakage at SS. `make
-hold-report` shows their cause: about half delay input ports whose registers
-capture 38 to 68 ps after the mean clock arrival that the port budgets count
-from, a third sit on scan links between clock leaves, and the rest on SRAM
-inputs. The SRAM clock change above addresses the last class; the other two
-are not done.
+Hold buffers at the clock tree: 8,629 in r10 (9,756 in r09, 12,938 in r07 with
+a 10 ps repair margin), 629.1 um2 and 8.1 uW of leakage at SS. `make
+hold-report` shows their cause: 59% delay input ports whose registers capture
+after the mean clock arrival that the port budgets count from, 39% sit on scan
+links between clock leaves, and 1.4% on SRAM inputs. Chain reordering by leaf
+and port registers on early leaves are not done.
 
 At `LANES = 32` (not the built configuration) a trial outside the repository
 failed the workload run's output-gap check and took 24,640 cycles against its
@@ -90,6 +93,39 @@ The three mutants that survive (the error-event flops of `kvg_axi_rx` without
 reset, a query-buffer write enable and the V tile address update) change
 nothing that any input allowed by the specification can show at the ports.
 The reasons are in `runs/b01_bench_and_mutants.rst`.
+
+## Release 1.0
+
+Release 1.0 is commit 33861bd, from run r10. Its hand-off views in `handoff/`
+(abstract LEF, Liberty at SS and FF, pin order) are r10's, and the sign-off run
+`signoff run signoff/omsk_kvg.toml --release` on r10's build, with the files of
+33861bd, ended `SIGNOFF PASS omsk_kvg: 30 passed; not applicable: frozen,
+antenna, levels, faults`: r10's layout is signed off by that run. The build
+was made by `make signoff` on a fresh clone of 7c7413e; of the files that the
+flow reads, none differs between the two commits. What the claim does not
+cover:
+
+- r10's own `make signoff` invocation ended SIGNOFF FAIL, on committed files
+  only (two stale pending rows and r09's Liberty views); 39b6013 and 33861bd
+  replaced them, and the sign-off run was repeated on the same build.
+- The flow does not repeat exactly at a fixed thread count (r11, above), so
+  a fresh `make signoff` at the release commit makes a layout close to r10's
+  but not equal to it, and its Liberty views need not pass `rebuilt` against
+  the committed ones. No single `make signoff` invocation has yet ended
+  SIGNOFF PASS.
+- One own check fails: `check-clock` on the tree (98.2 ps of spread against
+  the project's 94 ps, see Status).
+
+The attention-core top takes the GDS, the abstract LEF, both Liberty views,
+the pin order, the gate-level netlist, the SPEF and the SDC of each mode.
+`make handoff` builds them all in `build/flow/handoff/` from the final routed
+database and runs `check-handoff` on them; `make handoff-commit` copies the
+four committed views to `handoff/`, which the sign-off run's `rebuilt` check
+compares with the ones just built. `doc/integration.rst` has the outline, the
+pins, the budgets, the clocks, the supplies, the IR drop, the power, scan and
+the SRAM views that are abstract or typical-only. GDS, netlist and SPEF are
+built, never committed; the kit's SRAM masters have no layout, and the GDS
+holds them as empty cells for the chip's merge to fill.
 
 ## Repository
 
@@ -105,7 +141,7 @@ The reasons are in `runs/b01_bench_and_mutants.rst`.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
-| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r09 |
+| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r10 |
 
 ## Tools
 
@@ -130,7 +166,9 @@ settings file) and `signoff run --only bench,placement,goals` on it, which
 gives the die area for its goal, run side by side as well. CI (`.ci/run`)
 installs what these use and calls it. On a clean clone of commit 1804b6b it
 took 18 minutes 41 seconds, of which the parts took 1,119 s (an ECO trial of 8
-threads ran beside it).
+threads ran beside it). On a clean clone of 39b6013 it took 23 minutes 10
+seconds (parts 1,388 s), with a whole `make signoff` of 14 threads and a
+sign-off run beside it on the same 15 cores.
 
 `make signoff` builds every stage from synthesis to the GDS and the hand-off
 views, then runs the whole sign-off run with `--record` beside the project's
