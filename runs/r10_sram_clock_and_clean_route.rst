@@ -89,8 +89,8 @@ ECO route
 The ECO stage had nothing to repair in this run, so its route with the
 trunk rule taken off ran only in the trial on r09's routed database (222
 faults after the first iteration of the round after the retry, 7 after the
-second; it was stopped there). A converged ECO route in a whole run is still
-not shown.
+second; it was stopped there). Run r11 then repaired in its ECO stage, and
+that route converged (record of r11).
 
 Sign-off run
 ------------
@@ -161,6 +161,5 @@ What is left
   the SRAM clock pins on the leaf buffers' input nets; a stronger driver of
   those nets gave 88.4 ps in a trial, not yet in the flow.
 - Hold at FF has 0.4 ps of margin inside the macro.
-- The ECO route's convergence with the trunk rule off, in a whole run.
 - Hold buffers: 8,629 at the tree; the port-register and scan-link classes
   (5,063 and 3,391 of them) are unchanged.

@@ -46,6 +46,49 @@ repaired: 4 slew nets (5 buffers, 1 cell resized) and, with its 3 ps hold
 margin, 37 hold endpoints (37 buffers). This is the first whole run whose ECO
 took the clock trunks' rule off before its detailed route.
 
-When this record was written (11:15 UTC) the ECO's detailed route was
-running; its outcome, the final layout and the sign-off run of r11 are not in
-this record.
+The ECO's detailed route converged in one round, without a pin that lacked an
+access point: 195 violations after the first iteration, 6, 6, and 0 after the
+fourth, in 18 minutes (``5_3_eco.log``). The flow's extraction after it
+(``5_eco_summary.txt``):
+
+=========================== ================== ==================
+r11, flow mode              before the ECO     after the ECO
+=========================== ================== ==================
+setup WNS at SS             +24.0 ps           +24.1 ps
+hold WNS at SS              +12.1 ps           +12.1 ps
+hold WNS at FF              +0.0 ps            +3.0 ps
+slew violations             1 (-1.5 ps)        0 (worst slack +32.2 ps)
+capacitance violations      0                  0
+cells changed               -                  42 new, 1 resized
+nets routed again           -                  87
+=========================== ================== ==================
+
+r09's ECO routes had not converged in 68 and 46 minutes; with the trunk rule
+taken off, this one took 18.
+
+Views
+-----
+
+r11's hand-off views passed ``check-handoff``; its LEF and pin order equal the
+committed ones (r10's), and both Liberty views differ. ``signoff run
+signoff/omsk_kvg.toml --only rebuilt --out build/signoff/rebuilt_only`` on
+r11's build, run as soon as the views were written: ``FAIL rebuilt 2 of 4``,
+3,552 entries of the SS view and 3,234 of the FF view outside 1% and 0.5 ps,
+for example the ``axi_arvalid`` clock-to-output at SS (598.7 committed against
+591.8 ps) and the ``axi_arready`` setup at FF (5.5 against 7.9 ps). r11's
+whole sign-off run, which was started by ``make signoff`` after the views,
+must therefore end SIGNOFF FAIL on rebuilt; it had not ended when this record
+was written (11:42 UTC), and its other checks are not in this record.
+
+What it shows
+-------------
+
+- The ECO stage with the trunk rule taken off repairs and routes in one
+  round; the cause of r09's non-converging ECO route is confirmed.
+- The flow does not repeat exactly at a fixed thread count: the tree stage
+  gave a different database from the same inputs, and the committed views
+  of one run are not equal within 1% to those of another. A release needs
+  either a tree stage that repeats exactly, or views committed from the very
+  build that the release run makes and judged in that run; the second is not
+  possible in one invocation, since ``rebuilt`` compares with committed
+  files.

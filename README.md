@@ -30,7 +30,14 @@ bit-identical; the first difference came in the tree stage, where
 `optimize_mirroring` mirrored 38,514 cells against r10's 38,517 from the same
 logged state, and from there the layouts differ (global-route repair cells
 1,650 against 1,461). Its routed layout had one slew pin 1.5 ps over, so its
-ECO stage repaired. Record: `runs/r11_fresh_clone_of_the_release.rst`.
+ECO stage repaired 4 slew nets and 37 hold endpoints, and its detailed route,
+the first with the trunk rule taken off in a whole run, converged in 18
+minutes (0 violations after 4 iterations; setup +24.1 ps, hold at FF +3.0 ps,
+no slew violation). Its Liberty views differ from the committed ones by more
+than `rebuilt` allows (`signoff run --only rebuilt` on its build: 3,552
+entries at SS, 3,234 at FF), so its whole sign-off run must fail there; it
+had not ended when this was written. Record:
+`runs/r11_fresh_clone_of_the_release.rst`.
 
 One own check fails, and `make signoff` returns its status 2 for it:
 `check-clock` on the clock tree reads a register spread of 98.2 ps at SS on
@@ -71,8 +78,8 @@ ECO route of r09 had kept about 1,500 M1 and M2 spacing faults between the
 supply rails and the clock trunks, whose double-spacing rule the router held
 again on the routed wires: the ECO now takes that rule off before its route
 (7c7413e). In a trial on r09's routed database that left 7 faults after two
-iterations, against 1,529; r10 needed no ECO, so no whole run has shown the
-ECO route converge yet.
+iterations, against 1,529; r10 needed no ECO, and r11's ECO route converged
+in 18 minutes.
 
 RTL freeze: the RTL is frozen at commit 76f767b. It has not changed since
 32d2b7e. Later changes go in as ECOs.
