@@ -117,9 +117,9 @@ cover:
   replaced them, and the sign-off run was repeated on the same build.
 - The flow does not repeat exactly at a fixed thread count (r11, above), so
   a fresh `make signoff` at the release commit makes a layout close to r10's
-  but not equal to it, and its Liberty views need not pass `rebuilt` against
-  the committed ones. No single `make signoff` invocation has yet ended
-  SIGNOFF PASS.
+  but not equal to it: r11's Liberty views did not pass `rebuilt` against the
+  committed ones. No single `make signoff` invocation has yet ended SIGNOFF
+  PASS, and the next step is a tree stage that repeats exactly.
 - One own check fails: `check-clock` on the tree (98.2 ps of spread against
   the project's 94 ps, see Status).
 
