@@ -6,7 +6,7 @@ HANDOFF_NETLIST ?= $(RESULTS_DIR)/6_final.v
 HANDOFF_SPEF ?= $(RESULTS_DIR)/6_final.spef
 HANDOFF_PIN_ORDER ?= $(RESULTS_DIR)/pin_order.txt
 HANDOFF_THREADS ?= 4
-HANDOFF_OPENROAD = NUM_CORES=$(HANDOFF_THREADS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_OPENROAD = NUM_CORES=$(HANDOFF_THREADS) $(NO_ASLR) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_FAULT = tests/cases/handoff_mismatch
 HANDOFF_BUDGET_FAULT = tests/cases/handoff_budget
 HANDOFF_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7

@@ -116,6 +116,7 @@ proc tree_leaves {root_name} {
   return $leaves
 }
 
+set sram_feeds {}
 foreach entry $sram_clocks {
   lassign $entry iterm root_name
   lassign [$iterm getAvgXY] found x y
@@ -137,6 +138,27 @@ foreach entry $sram_clocks {
   $iterm connect $feed
   puts [format "SRAM clock: %s/clk on %s, the input of %s, %.1f um from it" \
     [[$iterm getInst] getName] [$feed getName] [$leaf_buffer getName] [microns $best_distance]]
+  lappend sram_feeds [$feed getName]
+}
+
+# SRAM FEED DRIVERS
+# Each SRAM clock pin loads the branch net that it hangs on, and that net's leaf buffers
+# then switch later than their neighbours. In r10 the registers under the ten loaded
+# branches arrived up to 12 ps late at SS, and the spread of register arrival after the
+# tree was 98.2 ps (make check-clock, limit 94 ps). The buffers that drive those branch
+# nets take the stronger CTS_SRAM_FEED_BUFFER; on r10's tree this gave 88.4 ps, with the
+# SRAMs clocked about 10 ps earlier, ahead of the repair below.
+foreach feed [lsort -unique $sram_feeds] {
+  set driver [[$block findNet $feed] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "cts: SRAM feed net $feed has no driver"
+  }
+  set driver [$driver getInst]
+  set master [[$driver getMaster] getName]
+  if {$master ne $::env(CTS_SRAM_FEED_BUFFER)} {
+    $driver swapMaster [[ord::get_db] findMaster $::env(CTS_SRAM_FEED_BUFFER)]
+    puts "SRAM feed: [$driver getName] $master to $::env(CTS_SRAM_FEED_BUFFER) on $feed"
+  }
 }
 
 # CONSTRAINTS ON THE TREE
