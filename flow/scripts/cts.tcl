@@ -148,6 +148,9 @@ foreach entry $sram_clocks {
 # tree was 98.2 ps (make check-clock, limit 94 ps). The buffers that drive those branch
 # nets take the stronger CTS_SRAM_FEED_BUFFER; on r10's tree this gave 88.4 ps, with the
 # SRAMs clocked about 10 ps earlier, ahead of the repair below.
+if {[[ord::get_db] findMaster $::env(CTS_SRAM_FEED_BUFFER)] eq "NULL"} {
+  error "cts: no cell '$::env(CTS_SRAM_FEED_BUFFER)' for the SRAM feeds"
+}
 foreach feed [lsort -unique $sram_feeds] {
   set driver [[$block findNet $feed] getFirstOutput]
   if {$driver eq "NULL"} {
@@ -156,7 +159,7 @@ foreach feed [lsort -unique $sram_feeds] {
   set driver [$driver getInst]
   set master [[$driver getMaster] getName]
   if {$master ne $::env(CTS_SRAM_FEED_BUFFER)} {
-    $driver swapMaster [[ord::get_db] findMaster $::env(CTS_SRAM_FEED_BUFFER)]
+    replace_cell [get_cells [$driver getName]] $::env(CTS_SRAM_FEED_BUFFER)
     puts "SRAM feed: [$driver getName] $master to $::env(CTS_SRAM_FEED_BUFFER) on $feed"
   }
 }
