@@ -112,6 +112,8 @@ export SCAN_BALANCE = 5                       # percent, longest against shortes
 export CTS_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_WIRE_LAYER = M5
 export CTS_BRANCH_PULL = 10              # um, see flow/scripts/cts.tcl, BRANCH BUFFERS
+# Nets with more pins than this are left out of the mirroring walk (flow/scripts/stage.tcl).
+export MIRROR_MAX_TERMS = 100
 # Drives each branch net that carries an SRAM clock pin: see flow/scripts/cts.tcl, SRAM FEED DRIVERS.
 export CTS_SRAM_FEED_BUFFER = BUFx16f_ASAP7_75t_L
 # Hold is repaired with the same margin as at global route. With 10 ps, r07 put about 1,500

@@ -11,11 +11,10 @@ export OBJECTS_DIR = $(FLOW_BUILD)/objects
 ORFS_MAKE = SIGNOFF_MODE=func $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   RESULTS_DIR=$(RESULTS_DIR) LOG_DIR=$(LOG_DIR) REPORTS_DIR=$(REPORTS_DIR) OBJECTS_DIR=$(OBJECTS_DIR) \
   DONT_USE_CELLS='$(SYNTH_DONT_USE)'
-# Address randomization is off for the stages. optimize_mirroring walks the nets from a
-# hash table keyed by their addresses and sorts them by length, so nets of equal length
-# come in an order that follows where they sit in memory. Two runs from one bit-identical
-# stitched database (r10 and r11) mirrored 38,517 and 38,514 cells in the tree stage, and
-# their layouts differed from there on.
+# Address randomization is off for the stages, so that tables keyed by address are walked
+# in the same order in each run as far as the allocations repeat. That alone did not make
+# optimize_mirroring repeat (38,441 and 38,442 cells mirrored by two tree stages from one
+# stitched database), so the stages mirror with mirror_cells in flow/scripts/stage.tcl.
 NO_ASLR = setarch $(shell uname -m) -R
 OPENROAD_STAGE = SIGNOFF_MODE=flow $(NO_ASLR) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAGE_SCRIPTS = $(CURDIR)/flow/scripts

@@ -223,7 +223,7 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+mirror_cells $::env(MIRROR_MAX_TERMS)
 check_placement -verbose
 
 # TRUNK RULE

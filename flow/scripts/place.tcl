@@ -9,7 +9,7 @@ repair_design
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+mirror_cells $::env(MIRROR_MAX_TERMS)
 
 # TIMING REPAIR
 # The few paths that placement leaves short are repaired at their endpoints, with no

@@ -419,7 +419,7 @@ foreach entry $added {
 estimate_parasitics -placement
 repair_design
 detailed_placement
-optimize_mirroring
+mirror_cells $::env(MIRROR_MAX_TERMS)
 check_placement -verbose
 check_macros
 global_connect

@@ -173,3 +173,91 @@ proc check_grid {} {
     }
   }
 }
+
+# MIRRORING IN A FIXED ORDER
+# optimize_mirroring takes its nets from a hash table keyed by their addresses and sorts
+# them by length, so nets of equal length come in an order that differs from run to run.
+# From one stitched database, two tree stages mirrored 38,441 and 38,442 cells, with address
+# randomization off, and the layouts differed from there on. This walk fixes the order:
+# nets by half-perimeter of their pins, longest first and by name among equals; each cell
+# with a pin on the edge of a net's box, taken once in that order, is mirrored about its
+# vertical axis and kept so when the summed half-perimeter of its nets does not grow.
+# Supply nets, special nets and nets with more than max_terms pins are left out.
+proc mirror_cells {max_terms} {
+  set block [ord::get_db_block]
+  set lengths [dict create]
+  set order {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]
+        || [llength [$net getITerms]] > $max_terms} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set length [expr {[$box dx] + [$box dy]}]
+    dict set lengths $net $length
+    lappend order [list $length [$net getName] $net $box]
+  }
+  set order [lsort -integer -decreasing -index 0 [lsort -index 1 $order]]
+  set candidates {}
+  set seen [dict create]
+  foreach entry $order {
+    lassign $entry length name net box
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isCore] || [$inst isFixed] || [dict exists $seen $inst]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found && ($x == [$box xMin] || $x == [$box xMax] || $y == [$box yMin] || $y == [$box yMax])} {
+        dict set seen $inst 1
+        lappend candidates $inst
+      }
+    }
+  }
+  set flip {R0 MY MY R0 MX R180 R180 MX}
+  set before_total 0
+  dict for {net length} $lengths {
+    incr before_total $length
+  }
+  set mirrored 0
+  foreach inst $candidates {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $lengths $net]} {
+        lappend nets $net
+      }
+    }
+    set before 0
+    foreach net $nets {
+      incr before [dict get $lengths $net]
+    }
+    set orient [$inst getOrient]
+    if {![dict exists $flip $orient]} {
+      continue
+    }
+    $inst setLocationOrient [dict get $flip $orient]
+    set after 0
+    set new_lengths {}
+    foreach net $nets {
+      set box [$net getTermBBox]
+      set length [expr {[$box dx] + [$box dy]}]
+      lappend new_lengths $net $length
+      incr after $length
+    }
+    if {$after > $before} {
+      $inst setLocationOrient $orient
+    } else {
+      foreach {net length} $new_lengths {
+        dict set lengths $net $length
+      }
+      incr mirrored
+    }
+  }
+  set after_total 0
+  dict for {net length} $lengths {
+    incr after_total $length
+  }
+  puts [format "Mirroring: %d of %d candidates mirrored, half-perimeter %.1f to %.1f um" \
+    $mirrored [llength $candidates] [microns $before_total] [microns $after_total]]
+}
