@@ -43,6 +43,11 @@ r11   39b6013    16      placement    +5.9      0.0        +11.8      n/a       
 r11   39b6013    16      clock tree   +0.2      0.0        -15.8 FF   n/a        n/a    n/a           r11_fresh_clone_of_the_release.rst
 r11   39b6013    16      global rt.   +10.3     0.0        +5.0 FF    0          n/a    n/a           r11_fresh_clone_of_the_release.rst
 r11   39b6013    16      detail rt.   +24.0     0.0        +0.0 FF    0          0      n/a           r11_fresh_clone_of_the_release.rst
+r12   8a6905c    16      placement    +5.9      0.0        +11.8      n/a        n/a    13,295        r12_repeatable_flow.rst
+r12   8a6905c    16      clock tree   -9.5      -9.5       -12.8 FF   n/a        n/a    n/a           r12_repeatable_flow.rst
+r12   8a6905c    16      global rt.   +10.4     0.0        +5.0 FF    0          n/a    n/a           r12_repeatable_flow.rst
+r12   8a6905c    16      detail rt.   +27.1     0.0        +1.4 FF    0          0      n/a           r12_repeatable_flow.rst
+r12   8a6905c    16      ECO          +27.1     0.0        +3.0 FF    0          0      13,704        r12_repeatable_flow.rst
 ===== ========== ======= ============ ========= ========== ========== ========== ====== ============= =========================
 
 Area is the standard-cell area without macros (11,938 um2 for the ten
@@ -56,7 +61,8 @@ r08's placed area includes about 560 um2 of fixed fill in the two repeater
 bays, and its detailed-route row is the routed layout without the ECO, whose
 detailed route stopped (see the record). So is r09's, whose ECO route did not
 converge. r10's routed layout needed no ECO, and its row is the layout that sign-off
-judged.
+judged. r12's ECO row is the flow's extraction after its ECO stage, the layout that
+sign-off judged; its area is the sign-off run's.
 
 The crossbar report (``make check-crossbar``: global-route overflow and wire
 length of the nets on the staging banks' read, write and address pins and of
@@ -72,4 +78,5 @@ r07   3,104 nets, 179,907 um, no overflow (global route of the finished layout)
 r08   3,104 nets, 190,375 um, no overflow
 r09   3,104 nets, 166,449 um, no overflow
 r10   3,104 nets, 168,145 um, no overflow
+r12   3,104 nets, 169,895 um, no overflow
 ===== ====================================================================

@@ -19,7 +19,9 @@ summary included (8,629 hold buffers, setup +0.2 ps, hold at FF -15.8 ps on
 722,571.2 um, the same 732,123.0 um before). Two sessions of
 ``optimize_mirroring`` on r10's saved tree database, started side by side,
 mirrored the same 5,948 cells each, so the command does not differ on every
-call; why it did here was not found. From there the runs part:
+call; why it did here was not found at the time (the cause, an unstable
+sort of equal-length nets in an order taken from memory addresses, is in the
+record of r12). From there the runs part:
 
 =========================== ================== ==================
 figure                      r10                r11
