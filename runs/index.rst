@@ -48,6 +48,7 @@ r12   8a6905c    16      clock tree   -9.5      -9.5       -12.8 FF   n/a       
 r12   8a6905c    16      global rt.   +10.4     0.0        +5.0 FF    0          n/a    n/a           r12_repeatable_flow.rst
 r12   8a6905c    16      detail rt.   +27.1     0.0        +1.4 FF    0          0      n/a           r12_repeatable_flow.rst
 r12   8a6905c    16      ECO          +27.1     0.0        +3.0 FF    0          0      13,704        r12_repeatable_flow.rst
+r13   ffeb3b0    16      ECO          +27.1     0.0        +3.0 FF    0          0      13,704        r13_signed_off_from_a_clean_clone.rst
 ===== ========== ======= ============ ========= ========== ========== ========== ====== ============= =========================
 
 Area is the standard-cell area without macros (11,938 um2 for the ten
@@ -62,7 +63,8 @@ bays, and its detailed-route row is the routed layout without the ECO, whose
 detailed route stopped (see the record). So is r09's, whose ECO route did not
 converge. r10's routed layout needed no ECO, and its row is the layout that sign-off
 judged. r12's ECO row is the flow's extraction after its ECO stage, the layout that
-sign-off judged; its area is the sign-off run's.
+sign-off judged; its area is the sign-off run's. r13 repeated r12 database for database,
+so only its last row is given.
 
 The crossbar report (``make check-crossbar``: global-route overflow and wire
 length of the nets on the staging banks' read, write and address pins and of
@@ -79,4 +81,5 @@ r08   3,104 nets, 190,375 um, no overflow
 r09   3,104 nets, 166,449 um, no overflow
 r10   3,104 nets, 168,145 um, no overflow
 r12   3,104 nets, 169,895 um, no overflow
+r13   3,104 nets, 169,895 um, no overflow (the same global route as r12)
 ===== ====================================================================

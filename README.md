@@ -8,66 +8,56 @@ array, runs an online softmax, and streams BF16 probabilities and rescale
 factors south with the V vectors. The macro is one flat ASAP7 block at
 1.06 GHz (943 ps) with ten SRAM macros.
 
-![routed layout](runs/images/r10_routed.png)
+![routed layout](runs/images/r12_routed.png)
 
 ## Status
 
-Run r10 (`make signoff` on a fresh clone of commit 7c7413e with an empty build
-folder, one invocation, 14 threads, RTL frozen at 76f767b) routed the layout
-clean with every slew, setup and hold check met, so its ECO stage had nothing
-to repair. Its own sign-off run ended SIGNOFF FAIL on committed files only: the
-two rows that r09 had left in `signoff/pending` had nothing failing under them,
-and `rebuilt` compared the new Liberty views with r09's. Commit 39b6013 holds
-r10's hand-off views and an empty pending list, and 33861bd its figures
-(`runs/signoff.csv`) and pictures. The sign-off run repeated on r10's build at
-33861bd, with `--release`, ended `SIGNOFF PASS omsk_kvg: 30 passed; not
-applicable: frozen, antenna, levels, faults` (rebuilt 4 of 4, record 23 of
-23). Record: `runs/r10_sram_clock_and_clean_route.rst`.
+Run r13 (`make signoff` on a fresh clone of commit ffeb3b0 with an empty build
+folder, one invocation, 14 threads, RTL frozen at 76f767b) ended
+`SIGNOFF PASS omsk_kvg: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the project's own checks passed on its layout
+(`own checks: status 0, sign-off run: status 0`; exit status 0). ffeb3b0 holds the hand-off views of run r12;
+r13 rebuilt them, and `rebuilt` found them equal to the committed ones.
+Every database from synthesis to the final one was bit-identical to
+r12's, and the figures that its `--record` run wrote equal r12's. The design
+is signed off at commit ffeb3b0 by that run. The invocation took 3 h 15 min,
+with r12's sign-off runs beside it for part of the time. Record: `runs/r13_signed_off_from_a_clean_clone.rst`.
 
-Run r11 (`make signoff` on a fresh clone of 39b6013, whose flow files equal
-r10's) did not repeat r10. Every database up to the stitched placement was
-bit-identical; the first difference came in the tree stage, where
-`optimize_mirroring` mirrored 38,514 cells against r10's 38,517 from the same
-logged state, and from there the layouts differ (global-route repair cells
-1,650 against 1,461). Its routed layout had one slew pin 1.5 ps over, so its
-ECO stage repaired 4 slew nets and 37 hold endpoints, and its detailed route,
-the first with the trunk rule taken off in a whole run, converged in 18
-minutes (0 violations after 4 iterations; setup +24.1 ps, hold at FF +3.0 ps,
-no slew violation). Its Liberty views differ from the committed ones by more
-than `rebuilt` allows (`signoff run --only rebuilt` on its build: 3,552
-entries at SS, 3,234 at FF), so its whole sign-off run must fail there; it
-had not ended when this was written. Record:
-`runs/r11_fresh_clone_of_the_release.rst`.
+Run r12 (`make signoff` on a fresh clone of 8a6905c) made the layout that r13
+repeated. Two changes had gone in after r11: the placement, stitch and tree
+stages mirror cells in a fixed order (nets by length, then by name) in place
+of OpenROAD's `optimize_mirroring`, whose order of equal-length nets came
+from memory addresses and made r10 and r11 part in the tree stage; and the
+ten tree buffers that drive the SRAM clock branches are `BUFx16f`, which took
+the register spread on the tree from 98.2 ps (r10, over the project's 94 ps)
+to 74.5 ps. Its sign-off run failed only on `rebuilt`, since the committed
+views were then r10's; every other check and every own check passed. Its
+routed layout had 4 slew pins up to 14.5 ps over, which its ECO stage
+repaired with 16 hold endpoints in one round. Record:
+`runs/r12_repeatable_flow.rst`.
 
-One own check fails, and `make signoff` returns its status 2 for it:
-`check-clock` on the clock tree reads a register spread of 98.2 ps at SS on
-placement parasitics, over the project's own limit of 94 ps (a tenth of the
-period). The SRAM clock pins, hung one level up the tree to give the SRAMs'
-inputs hold time, load the nets of ten branch buffers and delay their leaves
-by up to 12 ps. On the extracted final layout the spread is 93.3 ps at SS and
-66.4 ps at FF (`check-clock-final` passes), and the sign-off run's port skew
-is 37.7 ps against 47.2. A stronger driver on those ten nets gave 88.4 ps in a
-trial; it is not in the flow, because it changes the layout and the views.
+Runs r10 and r11 are in their records: r10's layout was signed off by a
+repeated sign-off run at 33861bd (the earlier release), and r11 showed that
+the flow did not then repeat.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 943 ps at SS, setup and hold in both modes at every corner | setup +20.3 ps at SS (+141.3 TT, +205.9 FF); hold +0.4 ps at FF on an SRAM write-data input, +13.4 at SS, +7.1 at TT; shift setup +4,519 ps | sign-off run of r10 |
-| routing on M2 to M7, DRC and LVS | detailed route clean after 7 iterations; routing, drc and lvs pass | run r10, sign-off run |
-| slew, capacitance and fanout | 0 pins over; worst slew 308.4 ps at SS (limit 320), capacitance 11.3 fF (limit 23.0); every pass-through pin at most 223.9 ps (aim 256) | sign-off run of r10, `make pass-slew-report` |
-| static IR drop within 3% | VDD 0.57%, VSS 0.47% at 116.3 mW (TT, workload) | sign-off run of r10 |
+| core clock 943 ps at SS, setup and hold in both modes at every corner | setup +24.3 ps at SS (+151.4 TT, +216.4 FF); hold +3.0 ps at FF on an SRAM write-data input, +14.5 at SS, +7.9 at TT; shift setup +4,509 ps | sign-off run of r12 |
+| routing on M2 to M7, DRC and LVS | detailed route clean after 7 iterations, ECO route after 4; routing, drc and lvs pass | run r12, sign-off run |
+| slew, capacitance and fanout | 0 pins over; worst slew 284.7 ps at SS (limit 320), capacitance 10.6 fF (limit 23.0); every pass-through pin at most 231.3 ps (aim 256) | sign-off run of r12, `make pass-slew-report` |
+| static IR drop within 3% | VDD 0.57%, VSS 0.47% at 116.3 mW (TT, workload) | sign-off run of r12 |
 | sustained 4,096 tokens within 4096 x 128/LANES + 1,800 = 34,568 cycles | 32,833 cycles (overhead 65) | bench `workload`, sign-off goal |
 | the same at the memory-latency bound | 32,871 cycles at L = 850 | bench `bound` |
 | the same with beats interleaved over 8 IDs | 32,873 cycles | bench `interleave` |
 | the same with runs of one bank half over 16 outstanding bursts (review case C5) | 33,489 cycles | bench `skew` |
 | latency at most 20 cycles from the last K read | 18 cycles for every one of 4,096 tokens | `make check-latency` on the workload run |
 | one token every max(4, 128/LANES) cycles | 8 cycles at 16 lanes | bench `workload` output-gap check |
-| about 50,000 cells | not met: 87,699 at synthesis, 100,590 routed without fill and taps. The 50,000 is an estimate. Most of the count is flip-flop storage that the function needs (AXI holding queues, query buffers, output skid, descriptors and the 2 x 560 pass-through stages), and nothing is padded or cut to move it | run r10 |
-| outline 1.6:1 at 48% (die area at most 49,250 um2) | 280.37 x 175.50 um (49,205 um2), 48.0% | run r10, `make check-utilization`, sign-off goal |
-| SLVT at most 35% of cells | 10.5% of the routed cells | run r10, `make check-vt` |
-| eight scan chains within 5% | 2,008 to 2,009 flops; every chain shifted in simulation of the stitched and of the final netlist | run r10, `make check-scan`, `make check-scan-final` |
-| clock skew and insertion | core_clk registers 326.6 to 419.9 ps at SS on the extracted layout, a spread of 93.3 ps against our limit of 94 ps; 66.4 ps at FF; 98.2 ps on the tree (fails our limit, above); port skew 37.7 ps (limit 47.2) | run r10, `make check-clock`, `make check-clock-final`, sign-off clocks |
-| crossbar nets | 3,104 nets, 168,145 um, no overflow | run r10, `make check-crossbar` |
-| bench, coverage, mutants, gate-level simulation | 11 of 11 runs pass; lines 98.9%, branches 98.5%; mutants 29 of 30 and 18 of 20; gatesim 22 of 22 | sign-off run of r10 |
+| about 50,000 cells | not met: 87,699 at synthesis, 99,881 routed without fill and taps. The 50,000 is an estimate. Most of the count is flip-flop storage that the function needs (AXI holding queues, query buffers, output skid, descriptors and the 2 x 560 pass-through stages), and nothing is padded or cut to move it | run r12 |
+| outline 1.6:1 at 48% (die area at most 49,250 um2) | 280.37 x 175.50 um (49,205 um2), 48.0% | run r12, `make check-utilization`, sign-off goal |
+| SLVT at most 35% of cells | 10.6% of the routed cells | run r12, `make check-vt` |
+| eight scan chains within 5% | 2,008 to 2,009 flops; every chain shifted in simulation of the stitched and of the final netlist | run r12, `make check-scan`, `make check-scan-final` |
+| clock skew and insertion | core_clk registers 357.8 to 432.4 ps at SS on the tree, a spread of 74.5 ps against our limit of 94 ps; on the extracted layout 326.2 to 395.2 ps (69.1 ps) at SS and 49.3 ps at FF; port skew 22.9 ps (limit 47.2) | run r12, `make check-clock`, `make check-clock-final`, sign-off clocks |
+| crossbar nets | 3,104 nets, 169,895 um, no overflow | run r12, `make check-crossbar` |
+| bench, coverage, mutants, gate-level simulation | 11 of 11 runs pass; lines 98.9%, branches 98.5%; mutants 29 of 30 and 18 of 20; gatesim 22 of 22 | sign-off run of r12 |
 
 r09's misses were fixed in r10 at their causes. Hold at FF had failed by
 2.9 ps on SRAM write-data inputs after routing: the SRAM clock pins now hang
@@ -84,12 +74,12 @@ in 18 minutes.
 RTL freeze: the RTL is frozen at commit 76f767b. It has not changed since
 32d2b7e. Later changes go in as ECOs.
 
-Hold buffers at the clock tree: 8,629 in r10 (9,756 in r09, 12,938 in r07 with
-a 10 ps repair margin), 629.1 um2 and 8.1 uW of leakage at SS. `make
-hold-report` shows their cause: 59% delay input ports whose registers capture
-after the mean clock arrival that the port budgets count from, 39% sit on scan
-links between clock leaves, and 1.4% on SRAM inputs. Chain reordering by leaf
-and port registers on early leaves are not done.
+Hold buffers at the clock tree: 8,710 in r12 (8,629 in r10, 9,756 in r09,
+12,938 in r07 with a 10 ps repair margin), 635.0 um2 and 8.2 uW of leakage at
+SS. `make hold-report` shows their cause: 60% delay input ports whose
+registers capture after the mean clock arrival that the port budgets count
+from, 38% sit on scan links between clock leaves, and 1.5% on SRAM inputs.
+Chain reordering by leaf and port registers on early leaves are not done.
 
 At `LANES = 32` (not the built configuration) a trial outside the repository
 failed the workload run's output-gap check and took 24,640 cycles against its
@@ -103,25 +93,28 @@ The reasons are in `runs/b01_bench_and_mutants.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit 33861bd, from run r10. Its hand-off views in `handoff/`
-(abstract LEF, Liberty at SS and FF, pin order) are r10's, and the sign-off run
-`signoff run signoff/omsk_kvg.toml --release` on r10's build, with the files of
-33861bd, ended `SIGNOFF PASS omsk_kvg: 30 passed; not applicable: frozen,
-antenna, levels, faults`: r10's layout is signed off by that run. The build
-was made by `make signoff` on a fresh clone of 7c7413e; of the files that the
-flow reads, none differs between the two commits. What the claim does not
-cover:
+Release 1.0 is commit b1485f2: the design and hand-off views of commit
+ffeb3b0, with run r12's figures (`runs/signoff.csv`) and records. Between the
+two commits only files in `runs/` differ, none of which a stage reads.
 
-- r10's own `make signoff` invocation ended SIGNOFF FAIL, on committed files
-  only (two stale pending rows and r09's Liberty views); 39b6013 and 33861bd
-  replaced them, and the sign-off run was repeated on the same build.
-- The flow does not repeat exactly at a fixed thread count (r11, above), so
-  a fresh `make signoff` at the release commit makes a layout close to r10's
-  but not equal to it: r11's Liberty views did not pass `rebuilt` against the
-  committed ones. No single `make signoff` invocation has yet ended SIGNOFF
-  PASS, and the next step is a tree stage that repeats exactly.
-- One own check fails: `check-clock` on the tree (98.2 ps of spread against
-  the project's 94 ps, see Status).
+- `make signoff` on a fresh clone of ffeb3b0 with an empty build folder, one
+  invocation (run r13), ended `SIGNOFF PASS omsk_kvg: 29 passed; not applicable: frozen, antenna, levels, faults, record`: every stage from synthesis to
+  the GDS, the hand-off views, the whole sign-off run with `--record`, the
+  own checks and the hold report. `rebuilt` found the four views that it
+  built equal to the committed ones.
+- `signoff run signoff/omsk_kvg.toml --release` on r12's build, with the files
+  of b1485f2, was started and had not ended when this was written (a first
+  attempt was stopped on purpose, to keep memory for r13's detailed route).
+  Until it passes, the release bars of `--release` are not shown for 1.0.
+  r12's final database is bit-identical to r13's (record of r13).
+- `make handoff`, within both runs, rebuilt the LEF, both Liberty views and
+  the pin order byte-for-byte equal to the committed ones; `check-handoff`
+  passed (least margins 83.3 ps on inputs, 31.0 ps on outputs).
+
+The earlier release (33861bd, r10's layout) was signed off only by a sign-off
+run repeated on r10's build after its views were committed; r10's own `make
+signoff` had ended SIGNOFF FAIL on committed files, and r11 showed that the
+flow did not then repeat. Release 1.0 replaces it.
 
 The attention-core top takes the GDS, the abstract LEF, both Liberty views,
 the pin order, the gate-level netlist, the SPEF and the SDC of each mode.
@@ -148,7 +141,7 @@ holds them as empty cells for the chip's merge to fill.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
-| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r10 |
+| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r12 |
 
 ## Tools
 
@@ -175,7 +168,10 @@ installs what these use and calls it. On a clean clone of commit 1804b6b it
 took 18 minutes 41 seconds, of which the parts took 1,119 s (an ECO trial of 8
 threads ran beside it). On a clean clone of 39b6013 it took 23 minutes 10
 seconds (parts 1,388 s), with a whole `make signoff` of 14 threads and a
-sign-off run beside it on the same 15 cores.
+sign-off run beside it on the same 15 cores. On a clean clone of 8a6905c it
+passed, but its time (6,672 s) measures nothing: it ran at the lowest
+priority beside run r12, and was stopped for about 52 minutes so that r12's
+detailed route kept the memory.
 
 `make signoff` builds every stage from synthesis to the GDS and the hand-off
 views, then runs the whole sign-off run with `--record` beside the project's
