@@ -13,7 +13,8 @@ time (``/usr/bin/time``) and exited with status 0.
 It repeated r12
 ---------------
 
-SHA-1 of the databases, r13 against r12:
+All sixteen databases of the flow, ``1_synth.odb`` to ``6_final.odb``, have
+the same SHA-1 in r13 as in r12; some of them:
 
 =============== ============ ============
 database        r12          r13

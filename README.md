@@ -107,9 +107,10 @@ two commits only files in `runs/` differ, none of which a stage reads.
   attempt was stopped on purpose, to keep memory for r13's detailed route).
   Until it passes, the release bars of `--release` are not shown for 1.0.
   r12's final database is bit-identical to r13's (record of r13).
-- `make handoff`, within both runs, rebuilt the LEF, both Liberty views and
-  the pin order byte-for-byte equal to the committed ones; `check-handoff`
-  passed (least margins 83.3 ps on inputs, 31.0 ps on outputs).
+- The committed LEF, Liberty views and pin order are the ones that `make
+  handoff` built in r12; `make handoff` in r13 rebuilt them byte-for-byte
+  equal, and `check-handoff` passed in both (least margins 83.3 ps on
+  inputs, 31.0 ps on outputs).
 
 The earlier release (33861bd, r10's layout) was signed off only by a sign-off
 run repeated on r10's build after its views were committed; r10's own `make
