@@ -60,10 +60,13 @@ of register spread on the tree), check-clock-final (SS and FF),
 check-crossbar, check-physical, check-scan and check-scan-final (eight
 chains), and check-handoff.
 
-What is left
-------------
+Release run and what is left
+----------------------------
 
-- ``signoff run --release`` on this layout: run on r12's build, which is
-  bit-identical; it had not ended when this record was written.
+- ``signoff run --release`` was run on r12's build, which is bit-identical,
+  with the files of b1485f2 (r12's figures in ``runs/signoff.csv``): ``SIGNOFF
+  PASS omsk_kvg: 30 passed; not applicable: frozen, antenna, levels,
+  faults``, ``release: true``, record 23 of 23. It was not run on r13's own
+  build.
 - Hold at FF has 3.0 ps of margin inside the macro; the port-register and
   scan-link hold buffers are unchanged.

@@ -103,10 +103,11 @@ two commits only files in `runs/` differ, none of which a stage reads.
   own checks and the hold report. `rebuilt` found the four views that it
   built equal to the committed ones.
 - `signoff run signoff/omsk_kvg.toml --release` on r12's build, with the files
-  of b1485f2, was started and had not ended when this was written (a first
-  attempt was stopped on purpose, to keep memory for r13's detailed route).
-  Until it passes, the release bars of `--release` are not shown for 1.0.
-  r12's final database is bit-identical to r13's (record of r13).
+  of b1485f2, ended `SIGNOFF PASS omsk_kvg: 30 passed; not applicable:
+  frozen, antenna, levels, faults`, with `release: true` in its report
+  (rebuilt 4 of 4, slack 42 of 42, electrical 13 of 13, record 23 of 23).
+  r12's final database is bit-identical to r13's (record of r13). A first
+  attempt was stopped on purpose, to keep memory for r13's detailed route.
 - The committed LEF, Liberty views and pin order are the ones that `make
   handoff` built in r12; `make handoff` in r13 rebuilt them byte-for-byte
   equal, and `check-handoff` passed in both (least margins 83.3 ps on
