@@ -309,14 +309,15 @@ One token per KV head every T cycles. AXI carries one beat a cycle at 32 lanes
 (two K and two V beats a token) and half of that at 16. A tile is held from its
 AR to its release, which is the memory latency L plus about 117 cycles. Eight
 slots carry ``8 * 16 * T`` cycles of work, 512 at 32 lanes and 1,024 at 16, so
-the stream has no gap while L stays below about 400 cycles at 32 lanes and
-about 900 at 16. A 4,096-token context for one KV head must finish within
-``4096 * 128 / LANES + 1,800`` cycles from its first AXI beat.
+by the slots alone the stream has no gap while L stays below about 400 cycles
+at 32 lanes and about 900 at 16. A 4,096-token context for one KV head must
+finish within ``4096 * 128 / LANES + 1,800`` cycles from its first AXI beat.
 
 The bound that the specification states is the latency at which the testbench
-still meets that limit: 850 cycles at 16 lanes, the value the design is built
-with (the bench's ``bound`` run), and 390 cycles at 32 lanes. At 16 lanes the
-workload run (L = 200) takes 32,833 cycles against the limit of 34,568.
+still meets that limit. It is 850 cycles at 16 lanes, the value the design is
+built with, where the bench's ``bound`` run takes 32,871 cycles and the
+workload run (L = 200) 32,833, against the limit of 34,568. No bound is stated
+at 32 lanes (see below).
 
 Short jobs. A job's first tiles arrive one memory latency after its first AR.
 The next command's query is loaded while a job runs and its walk starts as soon
@@ -325,6 +326,73 @@ previous job's tokens when the previous job is longer than about L / T tokens.
 Shorter jobs run at about ``(L + 40) / N`` cycles per token for N tokens. The
 bench's ``short`` run, 200 back-to-back 16-token jobs, measures 12.3 cycles a
 token at 16 lanes.
+
+At 32 lanes
+~~~~~~~~~~~
+
+The RTL built at 32 lanes misses the throughput target at every memory latency
+that we ran, so we state no bound for it. ``LANES`` is a parameter of the
+package ``kvg_pkg``, which Verilator's ``-G`` cannot set, because it reaches
+only the top module's parameters. The 32-lane testbench was therefore built
+outside the checkout from a copy of ``kvg_pkg.sv`` with ``LANES = 32``, in place
+of the repository's file, with the ``sim`` target's command otherwise
+unchanged (``$B`` is the build folder)::
+
+    sed 's/LANES = 16;/LANES = 32;/' rtl/kvg_pkg.sv > $B/kvg_pkg.sv
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module kvg_tb \
+      -Mdir $B/obj tb/models/*.sv $B/kvg_pkg.sv $(ls rtl/*.sv | grep -v kvg_pkg) \
+      tb/kvg_tb_pkg.sv tb/kvg_tb_axi.sv tb/kvg_tb_stream.sv tb/kvg_tb.sv -o ../Vkvg_tb
+    $B/Vkvg_tb +test=workload +period_ns=0.943
+    $B/Vkvg_tb +test=bound +latency=390 +period_ns=0.943
+
+The limit at 32 lanes is ``4096 * 4 + 1,800 = 18,184`` cycles. Both runs stop at
+the testbench's output-gap check, which at 32 lanes allows no idle cycle
+between tokens and excuses a gap only when the token's last AXI beat came at
+most 48 cycles earlier::
+
+    BENCH FAIL: south stream gap of 4 cycles before job 0 token 4 quarter 0 (score 4040f007) with out_ready high, its AXI beats 51 cycles before (at 19184000, core cycle 20344)
+
+To read the cycle count, we also ran with the gap check off. A copy of the
+``workload`` case, with its ``GAPLESS`` record set to -1
+(``sed 's/^1160b$/ffffffff160b/'``), was placed as ``tests/cases/workload.hex``
+in a folder outside the checkout, and the runs were started from there.
+
+============================ =========== ========================================
+run at 32 lanes              L (cycles)  result
+============================ =========== ========================================
+``workload``                 200         FAIL, gap check at token 4
+``bound``                    390         FAIL, gap check at token 4
+``bound``                    850         FAIL, gap check at token 4
+``workload``, gap check off  200         FAIL, 24,640 cycles (limit 18,184)
+``bound``, gap check off     390         FAIL, 24,706 cycles
+``bound``, gap check off     0 to 600    FAIL, 24,640 to 24,738 cycles (11 runs)
+``bound``, gap check off     850         FAIL, 31,246 cycles
+============================ =========== ========================================
+
+Up to 600 cycles of latency the stream runs at 6 cycles a token, and the cause
+is the output credit, not the slots. The V reader reserves a token's four beats
+of the 8-beat skid in ``kvg_out`` at its decision, and a beat's credit comes
+back when the beat moves to the output register. At 32 lanes the credit of the
+token's last beat reaches the reader 9 cycles after the decision, one cycle
+after the decision two token periods later, so the skid carries two tokens in
+every three periods. A probe bound into the testbench counted, in the workload
+run with the gap check off, 2,046 of 6,142 V decisions without credit (3 beats
+free), and 2,033 K decisions held at the limit of eight tokens between the K
+read and the output. At 16 lanes the credit is back 14 cycles after the
+decision, within the 16 cycles of two periods, and was short at none of 4,097
+decisions.
+
+As a check of that cause, a copy of ``kvg_out.sv`` with a 12-beat skid
+(``sed 's/SKID_DEPTH = 8;/SKID_DEPTH = 12;/'``), built in place of the
+repository's file, passed both runs with the gap check on, in 16,644 cycles at
+L = 200 and 16,582 at L = 390. The repository's RTL keeps the 8-beat skid,
+because the design is built and signed off at 16 lanes.
+
+The other bench runs were also run at 32 lanes with the unchanged RTL.
+``interleave`` and ``skew`` stop at the same gap check. ``backpressure``,
+``contexts``, ``resets``, ``errors``, ``numerics``, ``short`` (10.68 cycles a
+token) and ``ordering`` pass. Synthesis of the current RTL, gate-level
+simulation, the latency probe and the sign-off run were not done at 32 lanes.
 
 Clocks, resets and modes
 ------------------------

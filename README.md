@@ -81,10 +81,20 @@ registers capture after the mean clock arrival that the port budgets count
 from, 38% sit on scan links between clock leaves, and 1.5% on SRAM inputs.
 Chain reordering by leaf and port registers on early leaves are not done.
 
-At `LANES = 32` (not the built configuration) a trial outside the repository
-failed the workload run's output-gap check and took 24,640 cycles against its
-limit of 18,184, which contradicts the specification's bound at 32 lanes. The
-design is built and judged at 16 lanes only, and this has not been looked into.
+At `LANES = 32` (not the built configuration) the RTL misses the throughput
+target, and the specification states no memory-latency bound there. We built
+the testbench outside the checkout with a copy of `kvg_pkg.sv` at
+`LANES = 32`, since Verilator's `-G` cannot set a package parameter, and ran
+`+test=workload` (L = 200) and `+test=bound +latency=390`. Both fail the
+output-gap check at token 4. With that check off in a copy of the case, 4,096
+tokens take 24,640 to 24,738 cycles at the eleven latencies that we ran from
+0 to 600 cycles, against the limit of 18,184. The V reader's credit for the 8-beat output skid
+comes back one cycle too late for the decision two token periods on, so the
+stream runs at 6 cycles a token. A copy of the RTL with a 12-beat skid passed
+both runs (16,644 and 16,582 cycles), and the repository's RTL keeps 8 beats.
+The commands, the other bench runs at 32 lanes and what was not run are in the
+specification, section Throughput. The design is built and signed off at 16
+lanes only.
 
 The three mutants that survive (the error-event flops of `kvg_axi_rx` without
 reset, a query-buffer write enable and the V tile address update) change
