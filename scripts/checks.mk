@@ -43,17 +43,35 @@ check-latency-fault:
 
 # HOLD BUFFERS
 # A report, not a check: hold buffers by endpoint class and clock gate, with their skew and
-# their slack at FF without them. Flow mode, because hold repair runs in it.
+# their slack at FF without them. Flow mode, because hold repair runs in it. The final
+# layout's report is timed on its SPEF and gives each buffer the stage that inserted it.
+# Neither report starts the flow for its inputs, so that either can read another run's
+# results. The script stops on a missing input.
 HOLD_REPORT_ODB ?= $(CTS_ODB)
+HOLD_FINAL_ODB ?= $(FINAL_ODB)
+HOLD_FINAL_SPEF ?= $(RESULTS_DIR)/6_final.spef
+HOLD_TREE_ODB ?= $(CTS_ODB)
+HOLD_GRT_ODB ?= $(GRT_ODB)
+HOLD_ECO_ODB ?= $(ECO_ODB)
+HOLD_OPENROAD = SIGNOFF_MODE=flow openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/hold_buffers.tcl
 
-.PHONY: hold-report
+.PHONY: hold-report hold-report-final
 
-hold-report: $(HOLD_REPORT_ODB)
+hold-report:
 	@mkdir -p $(REPORTS_DIR)
+	@rm -f $(REPORTS_DIR)/hold_buffers.txt
 	HOLD_REPORT_ODB=$(HOLD_REPORT_ODB) HOLD_REPORT_FILE=$(REPORTS_DIR)/hold_buffers.txt HOLD_REPORT_SPEF=$(HOLD_REPORT_SPEF) \
-	  SIGNOFF_MODE=flow openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/hold_buffers.tcl \
-	  > $(REPORTS_DIR)/hold_buffers.log 2>&1 || { tail -20 $(REPORTS_DIR)/hold_buffers.log; exit 1; }
+	  $(HOLD_OPENROAD) > $(REPORTS_DIR)/hold_buffers.log 2>&1 || { tail -20 $(REPORTS_DIR)/hold_buffers.log; exit 1; }
 	@cat $(REPORTS_DIR)/hold_buffers.txt
+
+hold-report-final:
+	@mkdir -p $(REPORTS_DIR)
+	@rm -f $(REPORTS_DIR)/hold_buffers_final.txt
+	HOLD_REPORT_ODB=$(HOLD_FINAL_ODB) HOLD_REPORT_SPEF=$(HOLD_FINAL_SPEF) HOLD_REPORT_TREE_ODB=$(HOLD_TREE_ODB) \
+	  HOLD_REPORT_GRT_ODB=$(HOLD_GRT_ODB) HOLD_REPORT_ECO_ODB=$(HOLD_ECO_ODB) \
+	  HOLD_REPORT_FILE=$(REPORTS_DIR)/hold_buffers_final.txt \
+	  $(HOLD_OPENROAD) > $(REPORTS_DIR)/hold_buffers_final.log 2>&1 || { tail -20 $(REPORTS_DIR)/hold_buffers_final.log; exit 1; }
+	@cat $(REPORTS_DIR)/hold_buffers_final.txt
 
 # PASS-THROUGH SLEW
 # A report, not a check: the slew at SS where each pass-through segment ends, on the final

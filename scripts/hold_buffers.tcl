@@ -8,6 +8,32 @@ foreach variable {HOLD_REPORT_ODB HOLD_REPORT_FILE} {
 }
 set sample_size [expr {[info exists ::env(HOLD_REPORT_SAMPLE)] ? $::env(HOLD_REPORT_SAMPLE) : 300}]
 set margin [expr {double($::env(CTS_HOLD_MARGIN))}]
+set spef [expr {[info exists ::env(HOLD_REPORT_SPEF)] ? $::env(HOLD_REPORT_SPEF) : ""}]
+
+# INPUTS
+# The report of a routed layout gives each buffer to the stage that inserted it, from the
+# databases that the stages wrote, and must be given its SPEF.
+set stages {}
+if {[info exists ::env(HOLD_REPORT_TREE_ODB)]} {
+  foreach {stage label variable} {
+    tree "clock tree" HOLD_REPORT_TREE_ODB
+    grt "global route repair" HOLD_REPORT_GRT_ODB
+    ECO "ECO" HOLD_REPORT_ECO_ODB
+  } {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+      error "hold report: $variable is not set"
+    }
+    dict set stages $stage [list $label $::env($variable)]
+  }
+  if {$spef eq ""} {
+    error "hold report: HOLD_REPORT_SPEF is not set"
+  }
+}
+foreach file [list $::env(HOLD_REPORT_ODB) $spef {*}[lmap {stage fields} $stages {lindex $fields 1}]] {
+  if {$file ne "" && ![file isfile $file]} {
+    error "hold report: $file is missing"
+  }
+}
 
 # DESIGN
 # Timed as the stages after the tree time it: flow mode, propagated clocks, placement
@@ -18,9 +44,13 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 source $::env(RC_FILE)
-if {[info exists ::env(HOLD_REPORT_SPEF)] && $::env(HOLD_REPORT_SPEF) ne ""} {
-  read_spef $::env(HOLD_REPORT_SPEF)
-  set parasitics "SPEF $::env(HOLD_REPORT_SPEF)"
+if {$spef ne ""} {
+  # Read once for each corner, as the final stage does, because one read without a corner
+  # does not reach the FF corner.
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  set parasitics "SPEF $spef"
 } else {
   set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   estimate_parasitics -placement
@@ -192,6 +222,58 @@ if {![llength $buffers]} {
   error "hold report: no instance named hold<N> in $::env(HOLD_REPORT_ODB)"
 }
 
+# BUFFERS BY STAGE
+# A buffer belongs to the first stage whose database holds an instance of its name, and one
+# in none of them to the stages after the ECO. Each database is read apart from the design
+# and freed at once.
+set final_names {}
+foreach inst $buffers {
+  dict set final_names [$inst getName] 1
+}
+set first_stage {}
+set stage_rows {}
+dict for {stage fields} $stages {
+  lassign $fields label file
+  set database [odb::dbDatabase_create]
+  odb::read_db $database $file
+  set stage_block [[$database getChip] getBlock]
+  if {[$stage_block getName] ne [$block getName]} {
+    error "hold report: $file holds [$stage_block getName], not [$block getName]"
+  }
+  set held 0
+  set new 0
+  set kept 0
+  foreach inst [$stage_block getInsts] {
+    if {![is_hold_buffer $inst]} continue
+    incr held
+    if {[dict exists $first_stage [$inst getName]]} continue
+    dict set first_stage [$inst getName] $stage
+    incr new
+    incr kept [dict exists $final_names [$inst getName]]
+  }
+  odb::dbDatabase_destroy $database
+  if {!$held && $stage eq "tree"} {
+    error "hold report: no instance named hold<N> in $file"
+  }
+  lappend stage_rows [list $label [file tail $file] $held $new [expr {$new - $kept}] $kept]
+}
+set stage_of {}
+set stage_keys {}
+if {[dict size $stages]} {
+  set later 0
+  foreach inst $buffers {
+    set name [$inst getName]
+    if {[dict exists $first_stage $name]} {
+      dict set stage_of $inst [dict get $first_stage $name]
+    } else {
+      dict set stage_of $inst later
+      incr later
+    }
+  }
+  lappend stage_rows [list "after the ECO" [file tail $::env(HOLD_REPORT_ODB)] [llength $buffers] $later - $later]
+  set stage_keys [concat [dict keys $stages] later]
+}
+
 # CHAINS
 # Each buffer is followed forward through further hold buffers to the pins it delays, and
 # back to the first driver that is no hold buffer.
@@ -344,9 +426,14 @@ set out [open $::env(HOLD_REPORT_FILE) w]
 puts $out "Hold buffers in $::env(HOLD_REPORT_ODB)"
 puts $out "Timing: flow mode, FF corner, $parasitics, hold margin $margin ps on top of the SDC uncertainty"
 puts $out [format "Hold WNS at FF %.1f ps, TNS at FF %.1f ps" $hold_wns $hold_tns]
+set cell_noun "placed cells"
+if {[dict size $stages]} {
+  puts $out "Stages by instance name in [join [lmap {stage fields} $stages {lindex $fields 1}] {, }]"
+  set cell_noun "cells without fill, taps, decaps and macros"
+}
 puts $out ""
 puts $out "TOTAL"
-puts $out [format "  %d hold buffers of %d placed cells (%.1f%%)" [llength $buffers] $instance_count \
+puts $out [format "  %d hold buffers of %d $cell_noun (%.1f%%)" [llength $buffers] $instance_count \
   [expr {100.0 * [llength $buffers] / $instance_count}]]
 puts $out [format "  %.1f um2 of %.1f um2 standard cell area (%.1f%%)" $total_area $core_area \
   [expr {100.0 * $total_area / $core_area}]]
@@ -356,9 +443,25 @@ puts $out [join $master_lines \n]
 puts $out "  buffers delaying pins of more than one class: $shared"
 puts $out ""
 
-proc class_table {out title groups endpoints rows key total} {
+if {[dict size $stages]} {
+  puts $out "BY STAGE (first database that holds the name; removed: not in the final layout)"
+  puts $out [format "  %-22s %-14s %10s %8s %8s %8s %6s" stage database "in it" new removed kept share]
+  foreach row $stage_rows {
+    lassign $row label file held new removed kept
+    puts $out [format "  %-22s %-14s %10d %8d %8s %8d %5.1f%%" $label $file $held $new $removed $kept \
+      [expr {100.0 * $kept / [llength $buffers]}]]
+  }
+  puts $out ""
+}
+
+# With stages given, each row also counts its buffers by the stage that inserted them.
+proc class_table {out title groups endpoints rows key total {stage_of {}} {stage_keys {}}} {
   puts $out $title
-  puts $out [format "  %-58s %8s %6s %10s %10s" group buffers share endpoints "per end"]
+  set header [format "  %-58s %8s %6s %10s %10s" group buffers share endpoints "per end"]
+  foreach stage $stage_keys {
+    append header [format " %6s" $stage]
+  }
+  puts $out $header
   set ranked {}
   dict for {group insts} $groups {
     lappend ranked [list $group [llength $insts]]
@@ -371,19 +474,30 @@ proc class_table {out title groups endpoints rows key total} {
         incr ends
       }
     }
-    puts $out [format "  %-58s %8d %5.1f%% %10d %10.2f" $group $count [expr {100.0 * $count / $total}] $ends \
+    set line [format "  %-58s %8d %5.1f%% %10d %10.2f" $group $count [expr {100.0 * $count / $total}] $ends \
       [expr {$ends ? double($count) / $ends : 0}]]
+    foreach stage $stage_keys {
+      set in_stage 0
+      foreach inst [dict get $groups $group] {
+        incr in_stage [expr {[dict get $stage_of $inst] eq $stage}]
+      }
+      append line [format " %6d" $in_stage]
+    }
+    puts $out $line
   }
   puts $out ""
 }
 
-class_table $out "BY ENDPOINT CLASS" $buffer_class $endpoints $endpoint_rows 1 [llength $buffers]
+class_table $out "BY ENDPOINT CLASS" $buffer_class $endpoints $endpoint_rows 1 [llength $buffers] \
+  $stage_of $stage_keys
 set start_rows {}
 foreach row $endpoint_rows {
   lappend start_rows [list {} "[start_class [lindex $row 7]] to [lindex $row 1]"]
 }
-class_table $out "BY START AND ENDPOINT CLASS" $buffer_start $endpoints $start_rows 1 [llength $buffers]
-class_table $out "BY CLOCK GATE OF THE ENDPOINT" $buffer_gate $endpoints $endpoint_rows 2 [llength $buffers]
+class_table $out "BY START AND ENDPOINT CLASS" $buffer_start $endpoints $start_rows 1 [llength $buffers] \
+  $stage_of $stage_keys
+class_table $out "BY CLOCK GATE OF THE ENDPOINT" $buffer_gate $endpoints $endpoint_rows 2 [llength $buffers] \
+  $stage_of $stage_keys
 
 # Slack at FF with the buffers and, estimated, without them, by class.
 puts $out "SLACK AT FF BY ENDPOINT CLASS (ps, median and worst; bare: buffers taken out)"
