@@ -7,7 +7,8 @@ shown by a failing case. The specification carries each fix, and no
 requirement was eased. A second round of cases from reading the plan and the
 requirements followed (C1 to C6), and our own work on the plan added the
 findings marked P. The F rows come from a review of the repeater floorplan
-of the pass-through.
+of the pass-through. The G rows come from a review of the port-register
+branches and the scan order by tree arrival, worked on r12's tree figures.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +264,76 @@ of the pass-through.
      - None.
      - power-grid check of the grid stage, placement check of the global
        placement stage
+   * - G1
+     - A port branch moves in whole tree levels of 20 to 35 ps at SS, while the
+       window between the lead (34 ps) and the floor (42 ps) is 8 ps wide. A
+       group at the mean with 27 ps levels lands 27 or 54 ps early, and at
+       54 ps breaks the 47.2 ps port skew limit at SS. The correction rounds
+       could stop with a branch past the floor.
+     - high
+     - After the rounds, a branch still past the floor goes back to its
+       leaves. The groups that
+       share a branch buffer are taken in the order of their arrival. A late
+       branch takes ``BUFx16f`` to gain within a level.
+     - ``4_1_port_clocks.txt`` of the tree stage (earliest and latest port
+       register per interface at SS and FF), ``make check-clock``, and the
+       sign-off port skew check of the whole run
+   * - G2
+     - A port register moved 22 ps earlier at FF takes about 21 ps of hold
+       slack from every register path that it launches, and the common clock
+       path shortens by one or two levels. A direct path with r12's least
+       slack of 12 ps goes to about -10 ps, so hold buffers move from the
+       port D pins to those paths.
+     - medium
+     - None in the plan. The tree's hold repair covers those paths, and the
+       hold report counts them by start class, so the saving is measured net.
+     - ``make hold-report`` (start class "register output to functional D")
+       on the tree stage and ``make hold-report-final`` on the final layout
+   * - G3
+     - A port register that drives an SRAM input directly needs 21 to 26 ps
+       more data delay at FF once it is clocked early, against the pin's
+       50 ps hold.
+     - medium
+     - None in the plan. The SRAM inputs are counted as their own class in the
+       hold report, before and after.
+     - ``make hold-report`` class "register output to SRAM input", r12 against
+       the new run
+   * - G4
+     - Moving 1,750 registers about 38 ps earlier moves the mean about 4 ps
+       earlier, so a late register on a port path that did not move (+39 ps)
+       ends 4 ps nearer the port skew limit, and each branch buffer loads the
+       net that it joins. Only the moved groups are measured against the mean.
+     - medium
+     - None in the stage. The sign-off port skew check judges every register on
+       a port path at every corner, and ``make check-clock`` the spread of all
+       registers against 94 ps.
+     - sign-off port skew of the whole run, ``make check-clock`` and
+       ``make check-clock-final``
+   * - G5
+     - The hold need at FF of a port register at the mean is 38 ps with both
+       clock paths derated (25.2 ps of derate, 8 ps uncertainty, 5 ps hold),
+       not the 25 ps that the plan gave, so a 22 ps lead still leaves about
+       16 ps of input path delay to find.
+     - low
+     - The specification gives 38 ps and expects about one buffer on each port
+       D pin at the lead, not none.
+     - ``make hold-report`` buffers per port D endpoint, r12 against the new run
+   * - G6
+     - The 5% derates apply to the clock path that two linked flops do not
+       share. A link between leaves that split high in the tree loses 0.1 ps
+       for every ps of that path, so even a link from a later leaf to an
+       earlier one can need hold delay, and the bands span a whole region.
+     - low
+     - A leaf's flops stay together in the band of their mean arrival, so a
+       chain crosses leaves only between leaves and most links stay inside
+       one leaf.
+     - ``4_1_scan_order.txt`` (links across leaves before and after) and the
+       scan SI class of ``make hold-report``
+   * - G7
+     - The first flop of a chain is now in the latest band, and the kept end
+       flop may follow the earliest band, so the eight scan_in paths and the
+       eight links into the chain ends can each need 28 to 63 ps of delay.
+     - low
+     - None. These 16 paths take their buffers in the tree's hold repair.
+     - ``make hold-report`` start class "input port to scan SI" and the
+       shift-mode hold of the sign-off run

@@ -582,6 +582,83 @@ Pins are placed by script in bus order, on M4 and M6 on the west and east edges
 and on M5 and M7 on the north and south edges. Signals route on M2 to M7 and
 clocks on M4 to M7.
 
+Port registers
+~~~~~~~~~~~~~~
+
+The input delays count from the mean register arrival of ``core_clk`` with a
+min of 0. A register that captures an input port therefore needs, as data
+delay, its arrival after the reference register plus the 5% early and late
+derates of both clock paths, the 8 ps hold uncertainty and its hold time. At
+FF that is about 38 ps for a register at the mean (25 ps of derates). In r12
+the tree stage put 5,245 hold buffers, 3.9 on each D pin that took any, in
+front of these registers. We clock them early instead.
+
+* The port registers are the flops whose D input is reached from ``axi_*``,
+  ``cmd_*``, ``out_ready`` or ``pass_in`` through combinational cells only,
+  1,750 in all (598 AXI, 258 command, 334 south, 560 pass-through).
+* After the tree is built, the port registers of each leaf form a group. A
+  group that is the whole load of its leaf keeps its leaf buffer, and any
+  other group gets a new leaf buffer at its centre.
+* Each group joins the net of an ancestor at least two levels above its leaf
+  through a new branch buffer, so it skips the levels in between less one. The
+  groups that join one net are taken in the order of their arrival and share a
+  branch buffer eight at a time.
+* The level is chosen so that the group's latest register arrives at least
+  ``CTS_PORT_LEAD`` (34 ps) ahead of the mean at SS, and its earliest no more
+  than ``CTS_PORT_FLOOR`` (42 ps) ahead. The port skew limit is 5% of the
+  period (47.2 ps) on either side of the mean, so the floor keeps 5 ps for
+  extraction. 34 ps at SS is about 22 ps at FF, which leaves about 16 ps of
+  hold to the input path, or one buffer.
+* A branch that comes out late after the first choice rises one more level,
+  and one past the floor falls one, for up to three rounds. A branch that is
+  still later than the lead then takes ``BUFx16f`` for its branch and new leaf buffers, which
+  gains a few ps within a level. A branch that is not earlier than before, or
+  still past the floor, goes back to its leaves.
+* The SDC is then read again in a session of its own, so that the reference
+  register of the port budgets is the one nearest the new mean, and the tree's
+  timing and hold repair follow.
+
+Moving a port register earlier costs setup on its input path by the same
+amount, which the input budgets cover (``make check-handoff`` states the least
+input margin), and costs hold on the paths that it launches into. Those paths
+had at least 12 ps and mostly over 35 ps of hold slack at FF in r12 (the
+command and AXI registers the least), and the tree's hold repair covers the
+rest.
+
+Scan order
+~~~~~~~~~~
+
+In shift mode a scan link from a flop on a later leaf to one on an earlier or
+the same leaf needs no hold delay, because the clock-to-Q delay (about 28 ps at
+FF) covers the hold time and the uncertainty. The reverse needs the leaves'
+difference in arrival. The chains stitched by location joined flops of
+different leaves in about 8,400 of 16,057 links, and 2,105 such links took
+3,274 hold buffers in r12.
+
+After the tree and the port branches, and before the hold repair, each chain is
+ordered again by ``flow/scripts/scan_order.tcl``.
+
+* A chain keeps its flops, its scan-in buffer and its end: the last
+  ``core_clk`` flop, which is the chain's end or feeds the lockup latch ahead
+  of the ``apb_clk`` tail. The stitch chose that flop so that no chain ends on
+  a crossing receiver. The lockup latch and the tail are not moved.
+* The other flops stay together by leaf, and each leaf goes into a band of
+  8 ps by the mean arrival of its flops at FF. The bands are taken from the
+  latest to the earliest, so every link between bands runs from a later leaf
+  to an earlier one. Inside a band the chain takes the leaf whose flop lies
+  nearest and walks that leaf from flop to nearest flop, so it crosses leaves
+  only between leaves.
+* The chains are traced back from ``scan_out`` afterwards and must match the
+  new order exactly. The stage writes the order and inversion count to
+  ``4_1_scan_chains.txt``, against which ``make check-scan-final`` shifts the
+  final netlist, and reports the links that cross leaves and how many run
+  late to early, before and after, in ``4_1_scan_order.txt``.
+
+The chain lengths do not change, so the chains stay within 5% of each other.
+Links inside a band can still run from an earlier leaf to a later one by up to
+8 ps, which costs at most one hold buffer, and the chains take more wire than
+the serpentine, since each band sweeps the chain's region again.
+
 Power
 ~~~~~
 

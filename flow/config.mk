@@ -116,6 +116,16 @@ export CTS_BRANCH_PULL = 10              # um, see flow/scripts/cts.tcl, BRANCH 
 export MIRROR_MAX_TERMS = 100
 # Drives each branch net that carries an SRAM clock pin: see flow/scripts/cts.tcl, SRAM FEED DRIVERS.
 export CTS_SRAM_FEED_BUFFER = BUFx16f_ASAP7_75t_L
+# Registers that capture these inputs hang on branches of their own, CTS_PORT_LEAD ps
+# ahead of the mean arrival at SS and at most CTS_PORT_FLOOR ps ahead of it: see
+# flow/scripts/port_clocks.tcl. The floor keeps 5 ps inside the port skew limit (47.2 ps).
+export CTS_PORT_INTERFACES = axi:axi_* cmd:cmd_* south:out_ready pass:pass_in*
+export CTS_PORT_LEAD = 34
+export CTS_PORT_FLOOR = 42
+export CTS_PORT_FANOUT = 8               # leaf buffers on a port branch buffer
+export CTS_PORT_STRONG_BUFFER = BUFx16f_ASAP7_75t_L
+# Scan flops are ordered in bands of leaf arrival at FF: see flow/scripts/scan_order.tcl.
+export SCAN_ORDER_BAND = 8                # ps
 # Hold is repaired with the same margin as at global route. With 10 ps, r07 put about 1,500
 # of its 12,938 hold buffers on scan links that met hold without the margin (make hold-report).
 export CTS_HOLD_MARGIN = 5                # ps, on top of the SDC's hold uncertainty

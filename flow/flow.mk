@@ -103,8 +103,10 @@ $(STITCHED_ODB): $(PLACED_ODB) $(STAGE_SCRIPTS)/scan_stitch.tcl $(STAGE_COMMON)
 # CLOCK TREE
 cts: $(CTS_ODB)
 
-$(CTS_ODB): $(STITCHED_ODB) $(STAGE_SCRIPTS)/cts.tcl $(STAGE_COMMON)
-	$(call run_stage,cts,4_1_cts)
+$(CTS_ODB): $(STITCHED_ODB) $(STAGE_SCRIPTS)/cts.tcl $(STAGE_SCRIPTS)/port_clocks.tcl $(STAGE_SCRIPTS)/scan_order.tcl \
+  $(STAGE_SCRIPTS)/cts_repair.tcl $(STAGE_COMMON)
+	$(call run_stage,cts,4_0_tree)
+	$(call run_stage,cts_repair,4_1_cts)
 
 # GLOBAL ROUTE
 grt: $(GRT_ODB)

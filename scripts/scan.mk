@@ -18,9 +18,11 @@ $(SCAN_NETLIST): $(SCAN_ODB) scripts/scan_shift.tcl
 check-scan: $(SCAN_NETLIST)
 	bash scripts/scan_shift.sh $(SCAN_BUILD)/shift $(SCAN_NETLIST) $(SCAN_CHAIN_REPORT)
 
-# The final layout's netlist, with the tree and the hold buffers in the chains.
+# The final layout's netlist, with the tree and the hold buffers in the chains, against
+# the order that the tree stage gave them.
 check-scan-final:
-	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(RESULTS_DIR)/6_final.odb SCAN_BUILD=$(FLOW_BUILD)/scan_final
+	$(MAKE) --no-print-directory check-scan SCAN_ODB=$(RESULTS_DIR)/6_final.odb SCAN_BUILD=$(FLOW_BUILD)/scan_final \
+	  SCAN_CHAIN_REPORT=$(REPORTS_DIR)/4_1_scan_chains.txt
 
 # The copy with one flop bypassed must fail on its chain, and every other chain must pass.
 check-scan-fault: $(SCAN_NETLIST)

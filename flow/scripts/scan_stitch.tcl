@@ -383,27 +383,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Unloaded buffers and tie cells go, back to the first cell that still drives a load.
-set removed 0
-foreach name $released {
-  set net [$block findNet $name]
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-      incr loads [$iterm isInputSignal]
-    }
-    set driver [$net getFirstOutput]
-    if {$loads || $driver eq "NULL" || ![regexp {^(BUF|TIE)} [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm A]
-    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
-    set net $next
-  }
-}
+set removed [remove_unloaded_drivers $released {^(BUF|TIE)}]
 puts "Scan: $removed unloaded buffers and tie cells removed"
 
 # PLACEMENT

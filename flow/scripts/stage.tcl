@@ -261,3 +261,32 @@ proc mirror_cells {max_terms} {
   puts [format "Mirroring: %d of %d candidates mirrored, half-perimeter %.1f to %.1f um" \
     $mirrored [llength $candidates] [microns $before_total] [microns $after_total]]
 }
+
+# UNLOADED DRIVERS
+# Cells whose master matches the pattern and whose output drives nothing any more go,
+# with their output nets, back to the first cell that still drives a load.
+proc remove_unloaded_drivers {names pattern} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set loads 0
+      foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+      set driver [$net getFirstOutput]
+      if {$loads || $driver eq "NULL" || ![regexp $pattern [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set input [$inst findITerm A]
+      set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set net $next
+    }
+  }
+  return $removed
+}
