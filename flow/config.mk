@@ -122,7 +122,7 @@ export CTS_SRAM_FEED_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_PORT_INTERFACES = axi:axi_* cmd:cmd_* south:out_ready pass:pass_in*
 export CTS_PORT_LEAD = 34
 export CTS_PORT_FLOOR = 42
-export CTS_PORT_FANOUT = 8               # leaf buffers on a port branch buffer
+export CTS_PORT_FANOUT = 16              # leaf buffers on a port branch buffer
 export CTS_PORT_STRONG_BUFFER = BUFx16f_ASAP7_75t_L
 # Scan flops are ordered in bands of leaf arrival at FF: see flow/scripts/scan_order.tcl.
 export SCAN_ORDER_BAND = 8                # ps

@@ -116,7 +116,11 @@ proc port_offsets {registers} {
 }
 
 proc port_report {title registers offsets} {
-  set lines [list $title]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set latest [tcl::mathfunc::max {*}[lmap {pin corners} $pins {dict get $corners ss}]]
+  set earliest [tcl::mathfunc::min {*}[lmap {pin corners} $pins {dict get $corners ss}]]
+  set lines [list $title [format "  all core_clk registers at SS: %.1f to %+.1f ps around the mean" \
+    [expr {($earliest - [dict get $means ss]) * 1e12}] [expr {($latest - [dict get $means ss]) * 1e12}]]]
   set groups [dict create]
   dict for {inst interface} $registers {
     dict lappend groups $interface $inst
@@ -337,6 +341,21 @@ foreach branch $port_branches {
   }
 }
 puts "Port registers: $upsized branch and leaf buffers of late branches took $strong"
+
+# Each branch buffer loads the tree net that it joins, and every register below that net
+# arrives later. In a trial with BUFx12 drivers, a fourth-level net with nine loads held
+# the latest registers of the die, and the register spread at SS rose from 74.5 to
+# 95.2 ps. The drivers of the joined nets take the stronger cell too.
+set joined {}
+foreach branch $port_branches {
+  set driver [[[[lindex $branch 0] findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] ne $strong
+      && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    [$driver getInst] swapMaster [[ord::get_db] findMaster $strong]
+    lappend joined [[$driver getInst] getName]
+  }
+}
+puts "Port registers: [llength $joined] drivers of joined tree nets took $strong"
 
 # REVERT
 # A branch whose registers are not earlier than before, or still past the floor, goes
