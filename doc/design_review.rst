@@ -304,9 +304,11 @@ branches and the scan order by tree arrival, worked on r12's tree figures.
        ends 4 ps nearer the port skew limit, and each branch buffer loads the
        net that it joins. Only the moved groups are measured against the mean.
      - medium
-     - None in the stage. The sign-off port skew check judges every register on
-       a port path at every corner, and ``make check-clock`` the spread of all
-       registers against 94 ps.
+     - The drivers of the tree nets that branches join take ``BUFx16f``, and
+       the stage reports the range of all registers around the mean before and
+       after. A trial with ``BUFx12`` drivers showed the fault: the register
+       spread at SS after the tree rose to 95.2 ps (limit 94 ps), and 80.6 ps
+       with ``BUFx16f``.
      - sign-off port skew of the whole run, ``make check-clock`` and
        ``make check-clock-final``
    * - G5

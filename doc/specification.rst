@@ -602,7 +602,7 @@ front of these registers. We clock them early instead.
 * Each group joins the net of an ancestor at least two levels above its leaf
   through a new branch buffer, so it skips the levels in between less one. The
   groups that join one net are taken in the order of their arrival and share a
-  branch buffer eight at a time.
+  branch buffer sixteen at a time.
 * The level is chosen so that the group's latest register arrives at least
   ``CTS_PORT_LEAD`` (34 ps) ahead of the mean at SS, and its earliest no more
   than ``CTS_PORT_FLOOR`` (42 ps) ahead. The port skew limit is 5% of the
@@ -611,9 +611,13 @@ front of these registers. We clock them early instead.
   hold to the input path, or one buffer.
 * A branch that comes out late after the first choice rises one more level,
   and one past the floor falls one, for up to three rounds. A branch that is
-  still later than the lead then takes ``BUFx16f`` for its branch and new leaf buffers, which
-  gains a few ps within a level. A branch that is not earlier than before, or
-  still past the floor, goes back to its leaves.
+  still later than the lead then takes ``BUFx16f`` for its branch and new leaf
+  buffers, which gains a few ps within a level. A branch that is not earlier
+  than before, or still past the floor, goes back to its leaves.
+* The driver of every tree net that a branch joins takes ``BUFx16f`` too,
+  because the extra load delays every register below that net. With
+  ``BUFx12`` drivers, a trial's register spread at SS after the tree rose to
+  95.2 ps, over the project's limit of 94 ps.
 * The SDC is then read again in a session of its own, so that the reference
   register of the port budgets is the one nearest the new mean, and the tree's
   timing and hold repair follow.
