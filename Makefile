@@ -61,7 +61,7 @@ signoff-bench:
 	  --out build/signoff/bench
 
 # Every stage to GDS and the hand-off views, which the sign-off run compares with the
-# committed ones ([[rebuilt]]); then the project's own checks and the hold reports beside the
+# committed ones ([[rebuilt]]); then the project's own checks, the hold and port arrival reports beside the
 # whole sign-off run, which records its figures in runs/signoff.csv. Both parts always run,
 # and the target fails when either fails. The checks run three at a time, with their output
 # in own_checks.log. The checks are started by a plain make, so that make -n only prints
@@ -70,7 +70,7 @@ signoff: gds
 	@mkdir -p $(REPORTS_DIR)
 	make --no-print-directory handoff > $(REPORTS_DIR)/handoff.log 2>&1 \
 	  || { tail -20 $(REPORTS_DIR)/handoff.log; exit 1; }
-	{ make --no-print-directory -k -j 3 --output-sync=target own-checks hold-report hold-report-final \
+	{ make --no-print-directory -k -j 3 --output-sync=target own-checks hold-report hold-report-final port-arrival-report \
 	    > $(REPORTS_DIR)/own_checks.log 2>&1; echo $$? > $(REPORTS_DIR)/own_checks_status.txt; } & \
 	  signoff run signoff/omsk_kvg.toml --record; run=$$?; wait; \
 	  grep -E '^(PASS|FAIL|SCAN|CHECK|LATENCY|STARTUP|make)' $(REPORTS_DIR)/own_checks.log; \

@@ -83,3 +83,22 @@ pass-slew-report: $(FINAL_ODB)
 	PASS_SLEW_ODB=$(FINAL_ODB) PASS_SLEW_SPEF=$(RESULTS_DIR)/6_final.spef PASS_SLEW_FILE=$(REPORTS_DIR)/pass_slew.txt \
 	  SIGNOFF_MODE=func openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/pass_slew.tcl \
 	  > $(REPORTS_DIR)/pass_slew.log 2>&1 || { tail -20 $(REPORTS_DIR)/pass_slew.log; exit 1; }
+
+# PORT REGISTER ARRIVAL
+# A report, not a check: the clock arrival of the registers that capture the input
+# interfaces against the mean, one corner a session, on the final layout with its SPEF.
+ARRIVAL_ODB ?= $(RESULTS_DIR)/6_final.odb
+ARRIVAL_SPEF ?= $(RESULTS_DIR)/6_final.spef
+
+.PHONY: port-arrival-report
+
+port-arrival-report:
+	@mkdir -p $(REPORTS_DIR)
+	@status=0; for corner in ss ff; do \
+	  rm -f $(REPORTS_DIR)/port_arrival_$$corner.txt; \
+	  ARRIVAL_ODB=$(ARRIVAL_ODB) ARRIVAL_SPEF=$(ARRIVAL_SPEF) ARRIVAL_CORNER=$$corner \
+	    ARRIVAL_FILE=$(REPORTS_DIR)/port_arrival_$$corner.txt SIGNOFF_MODE=flow \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/port_arrival.tcl \
+	    > $(REPORTS_DIR)/port_arrival_$$corner.log 2>&1 || { tail -5 $(REPORTS_DIR)/port_arrival_$$corner.log; status=1; }; \
+	  test -s $(REPORTS_DIR)/port_arrival_$$corner.txt && cat $(REPORTS_DIR)/port_arrival_$$corner.txt || status=1; \
+	done; exit $$status
