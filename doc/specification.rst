@@ -466,8 +466,9 @@ Modes and scan
 
 The modes are ``func`` and ``shift``. Shift runs both clocks at 100 MHz with
 ``test_mode`` and ``scan_en`` high. There are eight scan chains, balanced
-within 5%, stitched by location after placement. Flops are swapped to scan
-flops by the flow. The ``apb_clk`` flops are the tail of chain 7, behind a
+within 5%, stitched by location after placement and ordered again by clock
+leaf at the tree stage (see Scan order). Flops are swapped to scan flops by
+the flow. The ``apb_clk`` flops are the tail of chain 7, behind a
 lockup latch. ``test_mode`` bypasses the reset synchronizers, so the raw reset
 ports control every flop's reset in test. The pass-through stages are
 scanned. The reset synchronizers' first stages are not scanned.
@@ -480,7 +481,8 @@ The chains are built as follows.
   so that it ends near its ports.
 * The scan flop ``SDFHx*`` has only an inverted output, so every stage inverts
   and a chain of n flops inverts n times. The flow writes each chain's order
-  and inversion count to ``3_3_scan_chains.txt``.
+  and inversion count to ``3_3_scan_chains.txt`` after the stitch and to
+  ``4_1_scan_chains.txt`` after the tree stage's order, which is the final one.
 * The lockup latch ``scan_lockup_7`` (``DLLx1``) is open while ``core_clk`` is
   low. It holds the last ``core_clk`` flop's bit for half a period ahead of the
   86 ``apb_clk`` flops.
@@ -629,6 +631,18 @@ had at least 12 ps and mostly over 35 ps of hold slack at FF in r12 (the
 command and AXI registers the least), and the tree's hold repair covers the
 rest.
 
+In r14 the stage put 235 groups on 21 branch buffers (17 on nets two levels
+above the leaf, 3 three levels above, one branch back on its leaves) and gave
+14 joined drivers ``BUFx16f``. On the final layout (``make
+port-arrival-report``) the port registers' median arrival is 17.6 to 32.1 ps
+ahead of the mean at SS and 7.7 to 15.1 ps at FF, by interface, against 2.1 to
+9.6 ps after it at SS in r12. The earliest pass-through register is 46.1 ps
+ahead at SS on the extracted layout, where the stage's estimate had 33.8 ps,
+so the port skew is 1.1 ps inside its limit and the floor holds only on the
+estimate. The port D pins took 4,437 hold buffers in the final layout (5,497
+in r12), still 3.3 on each buffered pin, because the gain at FF is about half
+of that at SS.
+
 Scan order
 ~~~~~~~~~~
 
@@ -660,8 +674,10 @@ ordered again by ``flow/scripts/scan_order.tcl``.
 
 The chain lengths do not change, so the chains stay within 5% of each other.
 Links inside a band can still run from an earlier leaf to a later one by up to
-8 ps, which costs at most one hold buffer, and the chains take more wire than
-the serpentine, since each band sweeps the chain's region again.
+8 ps, and the chains take more wire than the serpentine, since each band sweeps
+the chain's region again. In r14 the links across leaves fell from 8,689 to
+1,841, the estimated scan wire rose from 28,387 to 39,683 um, and the scan
+links took 400 hold buffers in the final layout (3,447 in r12).
 
 Power
 ~~~~~

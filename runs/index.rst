@@ -49,6 +49,11 @@ r12   8a6905c    16      global rt.   +10.4     0.0        +5.0 FF    0         
 r12   8a6905c    16      detail rt.   +27.1     0.0        +1.4 FF    0          0      n/a           r12_repeatable_flow.rst
 r12   8a6905c    16      ECO          +27.1     0.0        +3.0 FF    0          0      13,704        r12_repeatable_flow.rst
 r13   ffeb3b0    16      ECO          +27.1     0.0        +3.0 FF    0          0      13,704        r13_signed_off_from_a_clean_clone.rst
+r14   312c324    16      placement    +5.9      0.0        +11.8      n/a        n/a    13,295        r14_port_branches_and_scan_order.rst
+r14   312c324    16      clock tree   -14.4     -67.4      -4.0 FF    n/a        n/a    n/a           r14_port_branches_and_scan_order.rst
+r14   312c324    16      global rt.   +10.5     0.0        +5.0 FF    0          n/a    n/a           r14_port_branches_and_scan_order.rst
+r14   312c324    16      detail rt.   +17.0     0.0        -0.1 FF    0          0      n/a           r14_port_branches_and_scan_order.rst
+r14   312c324    16      ECO          +14.1     0.0        +3.0 FF    0          0      13,481        r14_port_branches_and_scan_order.rst
 ===== ========== ======= ============ ========= ========== ========== ========== ====== ============= =========================
 
 Area is the standard-cell area without macros (11,938 um2 for the ten
@@ -64,7 +69,8 @@ detailed route stopped (see the record). So is r09's, whose ECO route did not
 converge. r10's routed layout needed no ECO, and its row is the layout that sign-off
 judged. r12's ECO row is the flow's extraction after its ECO stage, the layout that
 sign-off judged; its area is the sign-off run's. r13 repeated r12 database for database,
-so only its last row is given.
+so only its last row is given. r14's placement is r12's (the same stitched database), and its
+clock-tree row is the tree stage's after the repair in its own session.
 
 The crossbar report (``make check-crossbar``: global-route overflow and wire
 length of the nets on the staging banks' read, write and address pins and of
@@ -82,4 +88,5 @@ r09   3,104 nets, 166,449 um, no overflow
 r10   3,104 nets, 168,145 um, no overflow
 r12   3,104 nets, 169,895 um, no overflow
 r13   3,104 nets, 169,895 um, no overflow (the same global route as r12)
+r14   3,104 nets, 169,545 um, no overflow
 ===== ====================================================================

@@ -78,8 +78,11 @@ hold-report-final:
 # layout with its extraction (ps, the unit of the libraries), against the limit and the 80% aim of the repeater spacing.
 .PHONY: pass-slew-report
 
-pass-slew-report: $(FINAL_ODB)
+pass-slew-report:
 	@mkdir -p $(REPORTS_DIR)
+	@for file in $(FINAL_ODB) $(RESULTS_DIR)/6_final.spef; do \
+	  test -f $$file || { echo "pass-slew-report: $$file is missing"; exit 1; }; \
+	done
 	PASS_SLEW_ODB=$(FINAL_ODB) PASS_SLEW_SPEF=$(RESULTS_DIR)/6_final.spef PASS_SLEW_FILE=$(REPORTS_DIR)/pass_slew.txt \
 	  SIGNOFF_MODE=func openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/pass_slew.tcl \
 	  > $(REPORTS_DIR)/pass_slew.log 2>&1 || { tail -20 $(REPORTS_DIR)/pass_slew.log; exit 1; }

@@ -8,56 +8,59 @@ array, runs an online softmax, and streams BF16 probabilities and rescale
 factors south with the V vectors. The macro is one flat ASAP7 block at
 1.06 GHz (943 ps) with ten SRAM macros.
 
-![routed layout](runs/images/r12_routed.png)
+![routed layout](runs/images/r14_routed.png)
 
 ## Status
 
-Run r13 (`make signoff` on a fresh clone of commit ffeb3b0 with an empty build
-folder, one invocation, 14 threads, RTL frozen at 76f767b) ended
-`SIGNOFF PASS omsk_kvg: 29 passed; not applicable: frozen, antenna, levels, faults, record`, and the project's own checks passed on its layout
-(`own checks: status 0, sign-off run: status 0`; exit status 0). ffeb3b0 holds the hand-off views of run r12;
-r13 rebuilt them, and `rebuilt` found them equal to the committed ones.
-Every database from synthesis to the final one was bit-identical to
-r12's, and the figures that its `--record` run wrote equal r12's. The design
-is signed off at commit ffeb3b0 by that run. The invocation took 3 h 15 min,
-with r12's sign-off runs beside it for part of the time. Record: `runs/r13_signed_off_from_a_clean_clone.rst`.
+Release 1.1 (commit 0f62e10) is run r14's layout. r14 was `make signoff` on a
+fresh clone of commit 312c324 with an empty build folder, one invocation, 14
+threads, RTL frozen at 76f767b. Two changes to the tree stage went in for it:
+the registers that capture the input interfaces hang on branch buffers of
+their own and are clocked ahead of the mean arrival that the port budgets
+count from, and each scan chain is ordered again by clock leaf, from the
+latest leaves to the earliest, before the hold repair. The invocation took
+2 h 04 min and ended `SIGNOFF FAIL omsk_kvg (not signed off): 28 passed;
+failed: rebuilt`, since the committed views were then r12's, with every own
+check passing (`own checks: status 0`). 0f62e10 commits r14's views and
+figures, and a sign-off run with `--release` on r14's build at that commit
+ended `SIGNOFF PASS omsk_kvg: 30 passed; not applicable: frozen, antenna,
+levels, faults`, with `release: true` (rebuilt 4 of 4). Record: `runs/r14_port_branches_and_scan_order.rst`.
 
-Run r12 (`make signoff` on a fresh clone of 8a6905c) made the layout that r13
-repeated. Two changes had gone in after r11: the placement, stitch and tree
-stages mirror cells in a fixed order (nets by length, then by name) in place
-of OpenROAD's `optimize_mirroring`, whose order of equal-length nets came
-from memory addresses and made r10 and r11 part in the tree stage; and the
-ten tree buffers that drive the SRAM clock branches are `BUFx16f`, which took
-the register spread on the tree from 98.2 ps (r10, over the project's 94 ps)
-to 74.5 ps. Its sign-off run failed only on `rebuilt`, since the committed
-views were then r10's; every other check and every own check passed. Its
-routed layout had 4 slew pins up to 14.5 ps over, which its ECO stage
-repaired with 16 hold endpoints in one round. Record:
-`runs/r12_repeatable_flow.rst`.
+The final layout holds 5,226 hold buffers, against 9,317 in r12: 4,437 on D
+pins fed from input ports (5,497), 400 on scan links (3,447) and 291 on SRAM
+inputs (308), 381.0 um2 and 4.9 uW of leakage at SS (679.2 um2, 8.8 uW). The
+cell area fell from 13,703.9 to 13,481.2 um2. The aims of at most 4,658 hold
+buffers and of less power than r12's 116.3 mW at TT are not met: the power
+is 118.5 mW, all of the 2.2 mW rise in the clock, whose port branches add
+239 buffers. A port register needs about 38 ps of data delay at FF when it is
+clocked at the mean, and the port skew limit (47.2 ps at SS) bounds how early
+it may be clocked; since a tree level gains about half as much at FF as at
+SS, the port D pins keep 3.3 buffers each. Four attempts at the tree gave
+5,683, 5,055, 4,979 and 4,756 buffers there; the last left 1.1 ps to the
+register spread limit and was not taken (record of r14). The port skew is
+46.1 ps at SS, 1.1 ps inside its limit.
 
-Runs r10 and r11 are in their records: r10's layout was signed off by a
-repeated sign-off run at 33861bd (the earlier release), and r11 showed that
-the flow did not then repeat.
+Runs r12 and r13 made release 1.0 (below); r10 and r11 are in their records.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 943 ps at SS, setup and hold in both modes at every corner | setup +24.3 ps at SS (+151.4 TT, +216.4 FF); hold +3.0 ps at FF on an SRAM write-data input, +14.5 at SS, +7.9 at TT; shift setup +4,509 ps | sign-off run of r12 |
-| routing on M2 to M7, DRC and LVS | detailed route clean after 7 iterations, ECO route after 4; routing, drc and lvs pass | run r12, sign-off run |
-| slew, capacitance and fanout | 0 pins over; worst slew 284.7 ps at SS (limit 320), capacitance 10.6 fF (limit 23.0); every pass-through pin at most 231.3 ps (aim 256) | sign-off run of r12, `make pass-slew-report` |
-| static IR drop within 3% | VDD 0.57%, VSS 0.47% at 116.3 mW (TT, workload) | sign-off run of r12 |
+| core clock 943 ps at SS, setup and hold in both modes at every corner | setup +14.1 ps at SS (+136.7 TT, +200.6 FF); hold +3.0 ps at FF on an SRAM write-data input, +5.7 at SS, +6.9 at TT; shift setup +4,508.6 ps | sign-off run of r14 |
+| routing on M2 to M7, DRC and LVS | detailed route clean after 5 iterations, ECO route after 3; routing, drc and lvs pass | run r14, sign-off run |
+| slew, capacitance and fanout | 0 pins over; worst slew 282.2 ps at SS (limit 320), capacitance 12.3 fF at FF (limit 23.0); every pass-through pin at most 224.6 ps (aim 256) | sign-off run of r14, `make pass-slew-report` |
+| static IR drop within 3% | VDD 0.58%, VSS 0.53% at 118.5 mW (TT, workload) | sign-off run of r14 |
 | sustained 4,096 tokens within 4096 x 128/LANES + 1,800 = 34,568 cycles | 32,833 cycles (overhead 65) | bench `workload`, sign-off goal |
 | the same at the memory-latency bound | 32,871 cycles at L = 850 | bench `bound` |
 | the same with beats interleaved over 8 IDs | 32,873 cycles | bench `interleave` |
 | the same with runs of one bank half over 16 outstanding bursts (review case C5) | 33,489 cycles | bench `skew` |
 | latency at most 20 cycles from the last K read | 18 cycles for every one of 4,096 tokens | `make check-latency` on the workload run |
 | one token every max(4, 128/LANES) cycles | 8 cycles at 16 lanes | bench `workload` output-gap check |
-| about 50,000 cells | not met: 87,699 at synthesis, 99,881 routed without fill and taps. The 50,000 is an estimate. Most of the count is flip-flop storage that the function needs (AXI holding queues, query buffers, output skid, descriptors and the 2 x 560 pass-through stages), and nothing is padded or cut to move it | run r12 |
-| outline 1.6:1 at 48% (die area at most 49,250 um2) | 280.37 x 175.50 um (49,205 um2), 48.0% | run r12, `make check-utilization`, sign-off goal |
-| SLVT at most 35% of cells | 10.6% of the routed cells | run r12, `make check-vt` |
-| eight scan chains within 5% | 2,008 to 2,009 flops; every chain shifted in simulation of the stitched and of the final netlist | run r12, `make check-scan`, `make check-scan-final` |
-| clock skew and insertion | core_clk registers 357.8 to 432.4 ps at SS on the tree, a spread of 74.5 ps against our limit of 94 ps; on the extracted layout 326.2 to 395.2 ps (69.1 ps) at SS and 49.3 ps at FF; port skew 22.9 ps (limit 47.2) | run r12, `make check-clock`, `make check-clock-final`, sign-off clocks |
-| crossbar nets | 3,104 nets, 169,895 um, no overflow | run r12, `make check-crossbar` |
-| bench, coverage, mutants, gate-level simulation | 11 of 11 runs pass; lines 98.9%, branches 98.5%; mutants 29 of 30 and 18 of 20; gatesim 22 of 22 | sign-off run of r12 |
+| about 50,000 cells | not met: 87,699 at synthesis, 96,021 routed without fill and taps (99,881 in r12). The 50,000 is an estimate. Most of the count is flip-flop storage that the function needs (AXI holding queues, query buffers, output skid, descriptors and the 2 x 560 pass-through stages), and nothing is padded or cut to move it | run r14 |
+| outline 1.6:1 at 48% (die area at most 49,250 um2) | 280.37 x 175.50 um (49,205 um2), 48.0% | run r14, `make check-utilization`, sign-off goal |
+| SLVT at most 35% of cells | 11.0% of the routed cells | run r14, `make check-vt` |
+| eight scan chains within 5% | 2,008 to 2,009 flops; every chain shifted in simulation of the stitched netlist and, in the tree stage's order, of the final netlist | run r14, `make check-scan`, `make check-scan-final` |
+| clock skew and insertion | core_clk registers 353.8 to 434.4 ps at SS on the tree, a spread of 80.6 ps against our limit of 94 ps; on the extracted layout 318.5 to 401.0 ps (82.5 ps) at SS and 56.4 ps at FF; port skew 46.1 ps at SS (limit 47.2), the port registers being clocked ahead of the mean | run r14, `make check-clock`, `make check-clock-final`, sign-off clocks |
+| crossbar nets | 3,104 nets, 169,545 um, no overflow | run r14, `make check-crossbar` |
+| bench, coverage, mutants, gate-level simulation | 11 of 11 runs pass; lines 98.9%, branches 98.5%; mutants 29 of 30 and 18 of 20; gatesim 22 of 22 | sign-off run of r14 |
 
 r09's misses were fixed in r10 at their causes. Hold at FF had failed by
 2.9 ps on SRAM write-data inputs after routing: the SRAM clock pins now hang
@@ -74,12 +77,11 @@ in 18 minutes.
 RTL freeze: the RTL is frozen at commit 76f767b. It has not changed since
 32d2b7e. Later changes go in as ECOs.
 
-Hold buffers at the clock tree: 8,710 in r12 (8,629 in r10, 9,756 in r09,
-12,938 in r07 with a 10 ps repair margin), 635.0 um2 and 8.2 uW of leakage at
-SS. `make hold-report` shows their cause: 60% delay input ports whose
-registers capture after the mean clock arrival that the port budgets count
-from, 38% sit on scan links between clock leaves, and 1.5% on SRAM inputs.
-Chain reordering by leaf and port registers on early leaves are not done.
+Hold buffers at the clock tree: 4,979 in r14 (8,710 in r12, 8,629 in r10,
+9,756 in r09, 12,938 in r07 with a 10 ps repair margin), and 5,226 in r14's
+final layout (9,317 in r12's). `make hold-report` and `make
+hold-report-final` class them: in r14's final layout 85% delay D pins fed
+from input ports, 8% sit on scan links and 6% on SRAM inputs.
 
 At `LANES = 32` (not the built configuration) the RTL misses the throughput
 target, and the specification states no memory-latency bound there. We built
@@ -101,11 +103,53 @@ reset, a query-buffer write enable and the V tile address update) change
 nothing that any input allowed by the specification can show at the ports.
 The reasons are in `runs/b01_bench_and_mutants.rst`.
 
+## Release 1.1
+
+Release 1.1 is commit 0f62e10: the flow of commit 312c324, with run r14's
+hand-off views and `runs/signoff.csv`. Between the two commits only
+documents, the views, a report script (`scripts/port_arrival.tcl`) and the
+list of reports that `make signoff` starts differ; no stage reads any of
+them.
+
+- `make signoff` on a fresh clone of 312c324 with an empty build folder, one
+  invocation (run r14), built every stage from synthesis to the GDS, the
+  views, the own checks, the hold reports and the sign-off run with
+  `--record`. It ended `SIGNOFF FAIL omsk_kvg (not signed off): 28 passed;
+  failed: rebuilt; not applicable: frozen, antenna, levels, faults, record`,
+  and `own checks: status 0`. `rebuilt` failed on the two Liberty views only,
+  since the committed ones were r12's.
+- `signoff run signoff/omsk_kvg.toml --release` on r14's build, with the
+  files of 0f62e10, ended `SIGNOFF PASS omsk_kvg: 30 passed; not applicable:
+  frozen, antenna, levels, faults`, with `release: true` in its report
+  (rebuilt 4 of 4, slack 42 of 42, electrical 13 of 13, record 23 of 23), in
+  21 min. A first such run had also passed, but while it ran a mistaken
+  command rebuilt r14's databases up to the global route in the same folder
+  (record of r14), so it was repeated once that had been stopped.
+- The flow repeats from a clean clone database for database (r13 repeated
+  r12's sixteen databases; r14's stitched database equals r12's and its tree
+  database that of a trial from r12's stitched database), and 0f62e10 changes
+  nothing that a stage reads, so a second whole run of 0f62e10 would rebuild
+  r14's views. It was not run.
+
+The release keeps the interfaces, the pins, the budgets and the RTL of
+release 1.0. The Liberty views differ: the input registers are clocked ahead
+of the mean, which moves the inputs' setup and hold arcs, and the least input
+margin of `check-handoff` fell from 83.3 to 73.2 ps (`out_ready`) while the
+least output margin rose from 31.0 to 63.4 ps (`axi_arid[4]`). The scan
+order is the tree stage's (`4_1_scan_chains.txt`), which the tester's
+patterns must follow.
+
 ## Release 1.0
 
 Release 1.0 is commit b1485f2: the design and hand-off views of commit
 ffeb3b0, with run r12's figures (`runs/signoff.csv`) and records. Between the
 two commits only files in `runs/` differ, none of which a stage reads.
+
+It was signed off with r12's figures (sign-off run of r12, repeated by r13):
+setup +24.3 ps at SS, hold +3.0 ps at FF and +14.5 ps at SS, port skew
+22.9 ps, worst slew 284.7 ps, IR drop 0.57% and 0.47%, 116.3 mW at TT,
+13,703.9 um2 of cells (99,881 cells), 838,115 um of wire and 9,317 hold
+buffers in the final layout.
 
 - `make signoff` on a fresh clone of ffeb3b0 with an empty build folder, one
   invocation (run r13), ended `SIGNOFF PASS omsk_kvg: 29 passed; not applicable: frozen, antenna, levels, faults, record`: every stage from synthesis to
@@ -153,7 +197,7 @@ holds them as empty cells for the chip's merge to fill.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
-| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r12 |
+| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r14 |
 
 ## Tools
 
@@ -187,7 +231,8 @@ detailed route kept the memory.
 
 `make signoff` builds every stage from synthesis to the GDS and the hand-off
 views, then runs the whole sign-off run with `--record` beside the project's
-own checks (`make own-checks`) and the hold-buffer report. The own checks
+own checks (`make own-checks`), the hold-buffer reports of the tree and of the
+final layout and the port arrival report. The own checks
 cover what the sign-off command does not measure, and each also runs once on a
 bad input that must fail it:
 
