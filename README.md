@@ -220,8 +220,12 @@ placement. Once that database is written, `signoff run --early` on it, the
 physical check of the floorplan and scan targets (also on a deliberately wrong
 settings file) and `signoff run --only bench,placement,goals` on it, which
 gives the die area for its goal, run side by side as well. CI (`.ci/run`)
-installs what these use and calls it. On a clean clone of commit 1804b6b it
-took 18 minutes 41 seconds, of which the parts took 1,119 s (an ECO trial of 8
+installs what these use and calls it. On a clean clone of the release commit
+0f62e10, with nothing else running on the machine, it took 12 minutes 33
+seconds (753 s; the parts side by side 751 s: placement 656 s, then the early
+run 95 s, the physical check 10 s and the goals 49 s, with the tests 53 s and
+the bench and sign-off parts 131 s beside the placement). On a clean clone of
+commit 1804b6b it took 18 minutes 41 seconds, of which the parts took 1,119 s (an ECO trial of 8
 threads ran beside it). On a clean clone of 39b6013 it took 23 minutes 10
 seconds (parts 1,388 s), with a whole `make signoff` of 14 threads and a
 sign-off run beside it on the same 15 cores. On a clean clone of 8a6905c it
