@@ -1,5 +1,7 @@
 // South stream output with the p and c FIFO, the V skid and the end beat.
-module kvg_out (
+module kvg_out
+  import kvg_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_en,
@@ -43,7 +45,11 @@ module kvg_out (
   output logic         job_done
 );
 
-  localparam int SKID_DEPTH = 8;
+  // The skid holds the token being decided and every token whose credit is still on its
+  // way back: from the V decision to the credit of its last beat is CREDIT_LOOP cycles
+  // with out_ready high.
+  localparam int CREDIT_LOOP = 7;
+  localparam int SKID_DEPTH = 4 * (1 + (CREDIT_LOOP + TOKEN_CYCLES - 1) / TOKEN_CYCLES);
   localparam int PC_DEPTH = 8;
 
   // V skid, one word of V data with its sideband per entry

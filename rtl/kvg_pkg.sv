@@ -1,6 +1,10 @@
 // Build parameters shared by the Omsk-KVG units.
 package kvg_pkg;
-  parameter int LANES = 16;                                   // 16 or 32
+`ifdef KVG_LANES
+  parameter int LANES = `KVG_LANES;                           // 16 or 32
+`else
+  parameter int LANES = 16;
+`endif
   parameter int TOKEN_CYCLES = (128 / LANES > 4) ? 128 / LANES : 4;
   parameter int SLOTS = 8;
   parameter int DESCRIPTORS = 16;
