@@ -4,11 +4,32 @@ SHELL := /bin/bash
 PYTHON ?= python3
 VERILATOR ?= verilator
 SIM_JOBS ?= 8
-SIM_BUILD = build/sim
+
+# VARIANT
+# LANES=32 builds and judges the derivative omsk_kvg_x32 from the same sources, with its
+# own design file, sign-off configuration and build folder.
+LANES ?= 16
+ifeq ($(LANES),32)
+LEVEL = omsk_kvg_x32
+DESIGN_FILE = designs/omsk_kvg_x32.json
+BUILD = build/x32
+VERILATOR_DEFINES = +define+KVG_LANES=32
+HANDOFF_FOLDER = handoff/omsk_kvg_x32
+else
+LEVEL = omsk_kvg
+DESIGN_FILE = design.json
+BUILD = build
+VERILATOR_DEFINES =
+HANDOFF_FOLDER = handoff
+endif
+export LANES DESIGN_FILE
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+
+SIM_BUILD = $(BUILD)/sim
 RTL_FILES = rtl/kvg_pkg.sv $(filter-out rtl/kvg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS = $(sort $(wildcard tb/models/*.sv))
 TB_FILES = tb/kvg_tb_pkg.sv $(filter-out tb/kvg_tb_pkg.sv tb/kvg_tb.sv,$(sort $(wildcard tb/*.sv))) tb/kvg_tb.sv
-BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', '@') for p in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(p.replace(' ', '@') for p in json.load(open('$(DESIGN_FILE)'))['bench']['plusargs']))")
 
 .PHONY: test model-test vectors sim lint model signoff-bench signoff ci-flow checks help
 
@@ -30,9 +51,9 @@ vectors:
 	$(PYTHON) tests/gen_vectors.py
 
 # SIMULATION
-$(SIM_BUILD)/Vkvg_tb: $(RTL_FILES) $(SIM_MODELS) $(TB_FILES)
+$(SIM_BUILD)/Vkvg_tb: $(RTL_FILES) $(SIM_MODELS) $(TB_FILES) $(DESIGN_FILE)
 	@mkdir -p $(SIM_BUILD)
-	$(VERILATOR) --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module kvg_tb \
+	$(VERILATOR) --binary --timing -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module kvg_tb $(VERILATOR_DEFINES) \
 	  -Mdir $(SIM_BUILD)/obj $(SIM_MODELS) $(RTL_FILES) $(TB_FILES) -o ../Vkvg_tb >$(SIM_BUILD)/build.log 2>&1 \
 	  || (tail -40 $(SIM_BUILD)/build.log; exit 1)
 
@@ -47,7 +68,7 @@ sim: $(SIM_BUILD)/Vkvg_tb
 	done; exit $$status
 
 lint:
-	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME --top-module omsk_kvg $(SIM_MODELS) $(RTL_FILES)
+	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME --top-module omsk_kvg $(VERILATOR_DEFINES) $(SIM_MODELS) $(RTL_FILES)
 
 # MODEL CHECKING
 model:
@@ -57,8 +78,8 @@ model:
 SIGNOFF_CORES ?= 6
 
 signoff-bench:
-	signoff run signoff/omsk_kvg.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
-	  --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/bench
 
 # Every stage to GDS and the hand-off views, which the sign-off run compares with the
 # committed ones ([[rebuilt]]); then the project's own checks, the hold and port arrival reports beside the
@@ -72,7 +93,7 @@ signoff: gds
 	  || { tail -20 $(REPORTS_DIR)/handoff.log; exit 1; }
 	{ make --no-print-directory -k -j 3 --output-sync=target own-checks hold-report hold-report-final port-arrival-report \
 	    > $(REPORTS_DIR)/own_checks.log 2>&1; echo $$? > $(REPORTS_DIR)/own_checks_status.txt; } & \
-	  signoff run signoff/omsk_kvg.toml --record; run=$$?; wait; \
+	  signoff run $(SIGNOFF_CONFIG) --record; run=$$?; wait; \
 	  grep -E '^(PASS|FAIL|SCAN|CHECK|LATENCY|STARTUP|make)' $(REPORTS_DIR)/own_checks.log; \
 	  own=$$(cat $(REPORTS_DIR)/own_checks_status.txt); \
 	  echo "own checks: status $$own, sign-off run: status $$run"; exit $$((own || run))
@@ -138,10 +159,10 @@ ci-flow:
 	$(MAKE) --no-print-directory ci-early check-physical check-physical-fault signoff-goals EARLY_ODB=$(GLOBAL_ODB)
 
 ci-early: $(GLOBAL_ODB)
-	signoff run signoff/omsk_kvg.toml --early $(GLOBAL_ODB) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_ODB) -j $(SIGNOFF_CORES)
 
 # The placement check gives the die area for its goal, and the bench gives the stream
 # figures for theirs. Both goals are judged in one run, on the global placement.
 signoff-goals: $(GLOBAL_ODB)
-	signoff run signoff/omsk_kvg.toml --only bench,placement,goals -D odb=$(GLOBAL_ODB) -j $(SIGNOFF_CORES) \
-	  --out build/signoff/goals
+	signoff run $(SIGNOFF_CONFIG) --only bench,placement,goals -D odb=$(GLOBAL_ODB) -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/goals

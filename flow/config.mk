@@ -8,6 +8,16 @@ export PLATFORM = asap7
 export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
 export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/omsk_kvg.sdc
 
+# VARIANT
+# LANES = 32 builds the derivative omsk_kvg_x32 from the same RTL. The top module and
+# every view keep the name omsk_kvg; only the define and the build folder differ.
+LANES ?= 16
+ifeq ($(LANES),32)
+export VERILOG_DEFINES = -D KVG_LANES=32
+else ifneq ($(LANES),16)
+$(error LANES must be 16 or 32)
+endif
+
 export SRAM_MACROS = fakeram_256x128 fakeram7_256x32
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)

@@ -1,4 +1,4 @@
-FLOW_BUILD ?= $(CURDIR)/build/flow
+FLOW_BUILD ?= $(CURDIR)/$(BUILD)/flow
 include $(CURDIR)/flow/config.mk
 
 export RESULTS_DIR = $(FLOW_BUILD)/results
@@ -46,7 +46,7 @@ synth: $(REPORTS_DIR)/synth_cells.txt
 
 # The synthesis settings are kept in a file that changes only with them, so that a
 # change of a later stage's setting does not synthesize again.
-SYNTH_SETTINGS = $(foreach key,CORNER ASAP7_USE_VT ABC_CLOCK_PERIOD_IN_PS SYNTH_HDL_FRONTEND SYNTH_ARGS \
+SYNTH_SETTINGS = $(foreach key,VERILOG_DEFINES CORNER ASAP7_USE_VT ABC_CLOCK_PERIOD_IN_PS SYNTH_HDL_FRONTEND SYNTH_ARGS \
   ADDER_MAP_FILE ABC_AREA SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE SYNTH_DONT_USE SYNTH_CANONICALIZE_TCL,$(key)=$($(key));)
 
 $(OBJECTS_DIR)/synth_settings.txt: FORCE
@@ -152,7 +152,7 @@ $(FINAL_GDS): $(FINAL_ODB)
 EARLY_ODB ?= $(PLACED_ODB)
 
 early: $(EARLY_ODB)
-	signoff run signoff/omsk_kvg.toml --early $(EARLY_ODB)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_ODB)
 
 check-physical: $(EARLY_ODB)
 	CHECK_ODB=$(EARLY_ODB) CHECK_SETTINGS=flow/config.mk $(OPENROAD_STAGE) scripts/check_physical.tcl \

@@ -10,7 +10,7 @@ HANDOFF_OPENROAD = NUM_CORES=$(HANDOFF_THREADS) $(NO_ASLR) openroad -no_init -no
 HANDOFF_FAULT = tests/cases/handoff_mismatch
 HANDOFF_BUDGET_FAULT = tests/cases/handoff_budget
 HANDOFF_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
-HANDOFF_COMMITTED = handoff
+HANDOFF_COMMITTED = $(HANDOFF_FOLDER)
 HANDOFF_STEM = $(HANDOFF_DIR)/$(DESIGN_NAME)
 
 # Views copied from the results. A trial on an earlier database leaves out the ones whose
@@ -110,7 +110,7 @@ check-handoff: $(HANDOFF_STEM).lef $(HANDOFF_STEM)_ss.lib $(HANDOFF_STEM)_ff.lib
   $(HANDOFF_STEM)_func.sdc $(HANDOFF_STEM)_pins.txt
 	$(HANDOFF_CHECK) --lef $(HANDOFF_STEM).lef --liberty $(HANDOFF_STEM)_ss.lib $(HANDOFF_STEM)_ff.lib \
 	  --netlist $(HANDOFF_STEM).v --pin-order $(HANDOFF_STEM)_pins.txt --blocked-layers $(HANDOFF_BLOCKED_LAYERS) \
-	  --budget-liberty $(HANDOFF_STEM)_ss.lib --sdc $(HANDOFF_STEM)_func.sdc --allowances signoff/omsk_kvg.toml
+	  --budget-liberty $(HANDOFF_STEM)_ss.lib --sdc $(HANDOFF_STEM)_func.sdc --allowances signoff/omsk_kvg_common.toml
 
 # COMMITTED VIEWS
 # The abstract, both timing models and the pin order are kept in handoff/ for the

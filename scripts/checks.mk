@@ -1,4 +1,4 @@
-CHECKS_BUILD ?= $(CURDIR)/build/checks
+CHECKS_BUILD ?= $(CURDIR)/$(BUILD)/checks
 CHECKS_VERILATOR ?= $(or $(VERILATOR),verilator)
 CHECKS_TEST_BUG = tests/cases/startup_out_valid_reset.patch
 CHECKS_FAULT_LIMIT = 17
