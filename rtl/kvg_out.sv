@@ -45,11 +45,10 @@ module kvg_out
   output logic         job_done
 );
 
-  // The skid holds the token being decided and every token whose credit is still on its
-  // way back: from the V decision to the credit of its last beat is CREDIT_LOOP cycles
-  // with out_ready high.
-  localparam int CREDIT_LOOP = 7;
-  localparam int SKID_DEPTH = 4 * (1 + (CREDIT_LOOP + TOKEN_CYCLES - 1) / TOKEN_CYCLES);
+  // The V reader sees the credit of a token's last beat 9 cycles after deciding it, or 14 at 16
+  // lanes, where the beats wait 5 cycles for p. Each token decided in that time holds four beats.
+  localparam int CREDIT_RETURN = 9 + (TOKEN_CYCLES > 4 ? 5 : 0);
+  localparam int SKID_DEPTH = 4 * ((CREDIT_RETURN + TOKEN_CYCLES - 1) / TOKEN_CYCLES);
   localparam int PC_DEPTH = 8;
 
   // V skid, one word of V data with its sideband per entry
