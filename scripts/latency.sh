@@ -15,23 +15,27 @@ verilator=${VERILATOR:-verilator}
 mkdir -p "$build"
 
 # FILE LIST
+design_file=${DESIGN_FILE:-design.json}
 lists=$(python3 -c "
-import json
-design = json.load(open('design.json'))
+import json, sys
+design = json.load(open(sys.argv[1]))
 print(' '.join(design['files']))
-print(' '.join(design['bench']['files']))") || setup_fail "cannot read the file lists of design.json"
+print(' '.join(design['bench']['files']))
+print(' '.join(f'+define+{name}={value}' for name, value in design.get('defines', {}).items()))" "$design_file") \
+    || setup_fail "cannot read the file lists of $design_file"
 rtl=$(sed -n 1p <<< "$lists")
 bench=$(sed -n 2p <<< "$lists")
+defines=$(sed -n 3p <<< "$lists")
 models=$(ls tb/models/*.sv)
 sources="$models $rtl $bench scripts/latency_probe.sv"
 
 # BUILD
 # The same Verilator build as the bench in the Makefile, with the probe as the top module.
 binary=$build/Vlatency_probe
-if [ ! -x "$binary" ] || [ -n "$(find $sources design.json -newer "$binary" 2>/dev/null)" ]; then
+if [ ! -x "$binary" ] || [ -n "$(find $sources "$design_file" -newer "$binary" 2>/dev/null)" ]; then
     rm -f "$binary"
     "$verilator" --binary --timing -j "${SIM_JOBS:-8}" -Wno-fatal -Wno-lint -Wno-style --top-module latency_probe \
-        -Mdir "$build/obj" $sources -o ../Vlatency_probe > "$build/build.log" 2>&1 \
+        $defines -Mdir "$build/obj" $sources -o ../Vlatency_probe > "$build/build.log" 2>&1 \
         || { tail -40 "$build/build.log"; setup_fail "Verilator could not build the probe, see $build/build.log"; }
 fi
 

@@ -14,9 +14,15 @@ test_bug=${2:-}
 mkdir -p "$build"
 
 # FILE LIST
-rtl_list=$(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))") \
-    || setup_fail "cannot read the file list of design.json"
+design_file=${DESIGN_FILE:-design.json}
+rtl_list=$(python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$design_file") \
+    || setup_fail "cannot read the file list of $design_file"
 mapfile -t rtl <<< "$rtl_list"
+define_list=$(python3 -c "
+import json, sys
+for name, value in json.load(open(sys.argv[1])).get('defines', {}).items():
+    print(f'-D{name}={value}')" "$design_file") || setup_fail "cannot read the defines of $design_file"
+mapfile -t defines < <(grep . <<< "$define_list")
 models=(tb/models/*.sv)
 
 # TEST BUG
@@ -36,7 +42,7 @@ if [ -n "$test_bug" ]; then
             found=1
         fi
     done
-    [ "$found" = 1 ] || setup_fail "$target is not in the file list of design.json"
+    [ "$found" = 1 ] || setup_fail "$target is not in the file list of $design_file"
     echo "test bug: $target replaced by the copy patched with $test_bug"
 fi
 
@@ -45,7 +51,7 @@ fi
 # (-gsupported-assertions). It reports constant part-selects in always_comb as a widened
 # sensitivity list, which changes no result. Every other message of that kind fails the check.
 # The RTL has no delays, so its lack of a timescale is not reported.
-iverilog -g2012 -gsupported-assertions -Wall -Wno-timescale -o "$build/startup_x.vvp" -s startup_x \
+iverilog -g2012 -gsupported-assertions -Wall -Wno-timescale "${defines[@]}" -o "$build/startup_x.vvp" -s startup_x \
     "${models[@]}" "${rtl[@]}" scripts/startup_x.sv > "$build/compile.log" 2>&1
 status=$?
 unsupported=$(grep -E 'sorry:|error:' "$build/compile.log" | grep -v 'constant selects in always_\* processes')
