@@ -59,8 +59,9 @@ wrappers             ``kvg_sram_256x128``, ``kvg_sram_256x32``, ``kvg_clock_gate
                      ``kvg_sync``, ``kvg_reset_sync``, ``kvg_port_gate``
 ==================== =====================================================================
 
-LANES is a package parameter, 16 or 32. A token takes ``T = max(4, 128/LANES)``
-cycles of the array, so 4 cycles at 32 lanes and 8 at 16.
+LANES is a package parameter, 16 or 32, taken from the define ``KVG_LANES``
+and 16 without it. A token takes ``T = max(4, 128/LANES)`` cycles of the array,
+so 4 cycles at 32 lanes and 8 at 16.
 
 Formats and numerics
 --------------------
@@ -174,10 +175,10 @@ total                                               18
 
 The score leaves the dot product 11 cycles after the last K quarter is on the
 read bus, and p and c leave the softmax 5 cycles later. The V words take one
-extra register between the bank row and the output skid, and the V read is
-scheduled so that they arrive no later than p. A probe of the workload run at
-16 lanes found 18 cycles for every one of its 4,096 tokens, which leaves 2
-cycles of the 20 for distance.
+extra register between the bank row and the output skid. At 16 lanes they
+reach the skid before p, and a probe of the workload run found 18 cycles for
+every one of its 4,096 tokens, which leaves 2 cycles of the 20 for distance.
+At 32 lanes they arrive 2 cycles after p (see Derivative at 32 lanes).
 
 The max compare closes in one cycle and the sum recurrence ``l * c + p`` within
 one token period, because the softmax takes at most one score every T cycles.
@@ -259,8 +260,9 @@ Readers and output credit
   which would stretch the latency.
 * The V read of a token is issued a fixed number of token periods after its K
   read, so that V and p meet in the output register, but only when the output
-  has credit for four beats in its 8-beat skid. Without credit the V read
-  waits and p and c wait in an eight-entry FIFO in ``kvg_out``.
+  has credit for four beats in its skid (8 beats at 16 lanes, 12 at 32).
+  Without credit the V read waits and p and c wait in an eight-entry FIFO in
+  ``kvg_out``.
 * ``out_ready`` low therefore stops V reads, then K reads, and loses nothing.
 
 Model checking
@@ -294,7 +296,9 @@ The models settled these rules, which the RTL follows:
 * The holding queues need at least 3 beats each for whole bursts at one beat a
   cycle. They have 4, because the RTL's input register counts toward full.
 * With credit for four beats taken at the V read, and the bank data one cycle
-  behind the read, the output skid must hold at least 6 beats. It holds 8.
+  behind the read, the output skid must hold at least 6 beats. The RTL's
+  credit loop is longer than the model's, and the skid holds 8 beats at 16
+  lanes and 12 at 32 (see Skid depth).
 
 The models leave out ``axi_arready`` low, resets, error responses, RLAST
 mismatch, zero-length jobs, 16 lanes and the full score-pipeline distance. The
@@ -316,8 +320,8 @@ finish within ``4096 * 128 / LANES + 1,800`` cycles from its first AXI beat.
 The bound that the specification states is the latency at which the testbench
 still meets that limit. It is 850 cycles at 16 lanes, the value the design is
 built with, where the bench's ``bound`` run takes 32,871 cycles and the
-workload run (L = 200) 32,833, against the limit of 34,568. No bound is stated
-at 32 lanes (see below).
+workload run (L = 200) 32,833, against the limit of 34,568. The bound at 32
+lanes is derived in Derivative at 32 lanes.
 
 Short jobs. A job's first tiles arrive one memory latency after its first AR.
 The next command's query is loaded while a job runs and its walk starts as soon
@@ -330,69 +334,20 @@ token at 16 lanes.
 At 32 lanes
 ~~~~~~~~~~~
 
-The RTL built at 32 lanes misses the throughput target at every memory latency
-that we ran, so we state no bound for it. ``LANES`` is a parameter of the
-package ``kvg_pkg``, which Verilator's ``-G`` cannot set, because it reaches
-only the top module's parameters. The 32-lane testbench was therefore built
-outside the checkout from a copy of ``kvg_pkg.sv`` with ``LANES = 32``, in place
-of the repository's file, with the ``sim`` target's command otherwise
-unchanged (``$B`` is the build folder)::
+At 32 lanes T is 4, AXI runs at one beat a cycle and every bank is busy in
+every cycle. The output skid's depth follows the token period, so the same
+RTL meets the sustained limit there. The derivative built this way, its skid
+depth and its bound are described in Derivative at 32 lanes.
 
-    sed 's/LANES = 16;/LANES = 32;/' rtl/kvg_pkg.sv > $B/kvg_pkg.sv
-    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module kvg_tb \
-      -Mdir $B/obj tb/models/*.sv $B/kvg_pkg.sv $(ls rtl/*.sv | grep -v kvg_pkg) \
-      tb/kvg_tb_pkg.sv tb/kvg_tb_axi.sv tb/kvg_tb_stream.sv tb/kvg_tb.sv -o ../Vkvg_tb
-    $B/Vkvg_tb +test=workload +period_ns=0.943
-    $B/Vkvg_tb +test=bound +latency=390 +period_ns=0.943
-
-The limit at 32 lanes is ``4096 * 4 + 1,800 = 18,184`` cycles. Both runs stop at
-the testbench's output-gap check, which at 32 lanes allows no idle cycle
-between tokens and excuses a gap only when the token's last AXI beat came at
-most 48 cycles earlier::
-
-    BENCH FAIL: south stream gap of 4 cycles before job 0 token 4 quarter 0 (score 4040f007) with out_ready high, its AXI beats 51 cycles before (at 19184000, core cycle 20344)
-
-To read the cycle count, we also ran with the gap check off. A copy of the
-``workload`` case, with its ``GAPLESS`` record set to -1
-(``sed 's/^1160b$/ffffffff160b/'``), was placed as ``tests/cases/workload.hex``
-in a folder outside the checkout, and the runs were started from there.
-
-============================ =========== ========================================
-run at 32 lanes              L (cycles)  result
-============================ =========== ========================================
-``workload``                 200         FAIL, gap check at token 4
-``bound``                    390         FAIL, gap check at token 4
-``bound``                    850         FAIL, gap check at token 4
-``workload``, gap check off  200         FAIL, 24,640 cycles (limit 18,184)
-``bound``, gap check off     390         FAIL, 24,706 cycles
-``bound``, gap check off     0 to 600    FAIL, 24,640 to 24,738 cycles (11 runs)
-``bound``, gap check off     850         FAIL, 31,246 cycles
-============================ =========== ========================================
-
-Up to 600 cycles of latency the stream runs at 6 cycles a token, and the cause
-is the output credit, not the slots. The V reader reserves a token's four beats
-of the 8-beat skid in ``kvg_out`` at its decision, and a beat's credit comes
-back when the beat moves to the output register. At 32 lanes the credit of the
-token's last beat reaches the reader 9 cycles after the decision, one cycle
-after the decision two token periods later, so the skid carries two tokens in
-every three periods. A probe bound into the testbench counted, in the workload
-run with the gap check off, 2,046 of 6,142 V decisions without credit (3 beats
-free), and 2,033 K decisions held at the limit of eight tokens between the K
-read and the output. At 16 lanes the credit is back 14 cycles after the
-decision, within the 16 cycles of two periods, and was short at none of 4,097
-decisions.
-
-As a check of that cause, a copy of ``kvg_out.sv`` with a 12-beat skid
-(``sed 's/SKID_DEPTH = 8;/SKID_DEPTH = 12;/'``), built in place of the
-repository's file, passed both runs with the gap check on, in 16,644 cycles at
-L = 200 and 16,582 at L = 390. The repository's RTL keeps the 8-beat skid,
-because the design is built and signed off at 16 lanes.
-
-The other bench runs were also run at 32 lanes with the unchanged RTL.
-``interleave`` and ``skew`` stop at the same gap check. ``backpressure``,
-``contexts``, ``resets``, ``errors``, ``numerics``, ``short`` (10.68 cycles a
-token) and ``ordering`` pass. Synthesis of the current RTL, gate-level
-simulation, the latency probe and the sign-off run were not done at 32 lanes.
+Before the depth followed LANES, the skid held 8 beats at both lane counts.
+At 32 lanes the credit of a token's last beat then came back one cycle after
+the decision two token periods later, so the skid carried two tokens in every
+three periods and the stream ran at 6 cycles a token. With the testbench's
+output-gap check on, every stream run (``workload``, ``bound``, ``interleave``
+and ``skew``) stopped at that gap within the first 17 tokens. With the check
+off, the ``workload`` run took 24,640 cycles and the ``bound`` run 24,640 to
+24,738 cycles for L from 0 to 600. A probe counted 2,046 of 6,142 V decisions
+without credit in the workload run, with 3 beats free at each.
 
 Clocks, resets and modes
 ------------------------
@@ -696,6 +651,182 @@ on the read data after a cycle without ``ce_in``. Every simulation outside the
 sign-off command uses the project's overwrite model of each macro. The read
 buses are AND-OR structures gated by a registered read select, so no X from a
 bank that was not read reaches a control output.
+
+Derivative at 32 lanes
+----------------------
+
+The derivative ``omsk_kvg_x32`` is the same RTL built with 32 lanes, so a
+token takes 4 cycles against 8. It is selected by the define ``KVG_LANES=32``.
+``make LANES=32`` passes the define to Verilator and to synthesis, reads the
+design file ``designs/omsk_kvg_x32.json`` (which carries it under
+``defines``), builds in ``build/x32`` and judges the sign-off level
+``omsk_kvg_x32``. The top module stays ``omsk_kvg`` in the RTL and in every
+hand-off view, and the ``CONFIG`` register reads 32 lanes. A chip takes one of
+the two macros. The latency and start-up checks read the design file named by
+``DESIGN_FILE`` and pass its defines to Verilator and Icarus.
+
+Everything below comes from RTL simulation. The bench figures are from
+``make sim LANES=32``, and the cycle timings from a probe that instantiates the
+testbench and watches ``kvg_reader``, ``kvg_staging``, ``kvg_gather`` and
+``kvg_out`` in its ``workload`` and ``bound`` runs.
+
+Skid depth
+~~~~~~~~~~
+
+The V reader takes credit for a token's four beats at its decision and gets one
+beat back each time a beat moves into the output register. The table gives the
+cycle of each step after the decision, from the probe, which found the same
+timing for every one of the 4,096 tokens of the workload run at each lane
+count.
+
+================================================= =========== ===========
+step                                              32 lanes    16 lanes
+================================================= =========== ===========
+V decision in phase T-2 (``v_go_token``)          0           0
+q0 request (``v_rd_valid``), ``v_reserve`` of 4   1           1
+pair enable and address, bank reads q0            2           2
+q0 on the read bus (``v_data``, ``v_valid``)      3           3
+q0 in the register ahead of the skid              4           4
+p of the token enters the FIFO (``pc_valid``)     2           9
+``head_ready``, q0 loaded into the output         5           10
+q3 loaded into the output                         8           13
+credit of q3 seen by the V reader (``v_credit``)  9           14
+================================================= =========== ===========
+
+The V reader runs a whole number of token periods behind the K reader, 5 at 32
+lanes and 2 at 16. At 16 lanes the beats therefore reach the skid 5 cycles
+before p and wait there, which stretches the credit return from 9 cycles to 14.
+
+A decision needs four free beats. At 32 lanes the decision at cycle 8 finds
+the token decided at cycle 4 holding all four of its beats and the token
+decided at cycle 0 still holding q3, so the stream runs at 4 cycles a token
+with 9 beats at least. At 16 lanes the token decided 8 cycles earlier holds
+its four beats and the one before has returned all of them, so 8 beats are
+needed. ``kvg_out`` sizes the skid for every token decided within the credit
+return R, ``SKID_DEPTH = 4 * ceil(R / T)``, with R = 9 plus the 5-cycle wait
+for p when T is 8. This gives 8 beats at 16 lanes, the release's skid, and 12
+at 32.
+
+We keep 12 beats at 32 lanes rather than the least 9 because of the restart
+after back-pressure. With out_ready low the skid fills. When out_ready returns
+the skid drains a beat a cycle, the next V decision needs four free beats and
+then waits up to T - 1 cycles for its phase, and its first beat reaches the
+output register 5 cycles after the decision. A full skid bridges that restart
+for every phase only with 9 + 3 = 12 beats. Copies of ``kvg_out`` with other
+depths (built outside the checkout, the rest of the RTL unchanged) passed all
+eleven bench runs at 9 to 11 beats with the same stream figures, and differed
+in the ``backpressure`` run (``out_ready`` low in about 30% of cycles):
+
+=========== ==========================================================
+skid beats  cycles with out_ready high, no beat sent, a token pending
+=========== ==========================================================
+8           605, and the stream runs fail the gap check
+9           247
+10          62
+11          27
+12          13
+=========== ==========================================================
+
+The 13 cycles left at 12 beats were not traced. ``skid_count`` and
+``v_credit`` are 4 bits wide and the pointers are one-hot rings, so any depth
+from 9 to 15 would build. A beat is 269 flops (256 data, 13 sideband), so 12
+beats cost 807 flops more than 9.
+
+Throughput and latency bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 4,096-token context must finish within ``4096 * 4 + 1,800 = 18,184`` cycles
+of its first AXI beat. With out_ready high there is no idle cycle between
+tokens. The testbench holds the stream runs to that, and excuses a gap only
+when the token's last AXI beat came at most 48 cycles earlier.
+
+A page slot comes round every 8 blocks, that is every ``8 * 16 * 4 = 512``
+cycles. The slot's K tile is the one that limits the ring, because its burst
+goes ahead of the V burst on the one R channel. The chain below runs from the K
+decision of token 0 of block j to that of block j + 8 in the same slot, with
+cycles from the probe at L = 401.
+
+========================================================== ============
+step                                                       cycle
+========================================================== ============
+K decision of the block's last token                       60
+K tile released after its last K read                      67
+AR of the K tile of block j + 8                            69
+first K beat taken                                         70 + L
+V burst starts after the 32 K beats                        102 + L
+token 0 of the V tile in the banks                         109 + L
+K decision of token 0 of block j + 8                       111 + L
+========================================================== ============
+
+The V tile's AR is taken at cycle 89, and its burst waits behind the K burst.
+The stream therefore has no stall past its start while ``111 + L <= 512``,
+that is L of at most 401 cycles. The ``bound`` run confirms the edge
+(``build/x32/sim/Vkvg_tb +test=bound +latency=L +period_ns=0.943``):
+
+======= ============== ============= ===============================
+L       stream cycles  gaps excused  result
+======= ============== ============= ===============================
+0       16,612         2             PASS
+300     16,548         1             PASS
+390     16,582         1             PASS
+400     16,548         2             PASS
+401     16,515         0             PASS
+402     16,834         32            PASS
+440     17,756         31            PASS
+450     18,162         32            PASS
+452     18,160         31            PASS
+453     18,191                       FAIL, limit 18,184
+500     19,648                       FAIL, limit 18,184
+======= ============== ============= ===============================
+
+At L = 400 the probe saw every K decision that waited for data within the
+first 512 cycles of the stream. From L = 402 one token waits for data in every
+one of the 32 turns of the ring, and the stream grows with L until it passes
+the limit at L = 453. We state the bound at 32 lanes as 400 cycles, one cycle
+inside the stall-free edge, and the derivative's ``bound`` run uses it. The
+bound is not set by the limit as it is at 16 lanes, because past 401 the
+stream figure rises steeply and unevenly (319 cycles from L = 401 to 402) and
+the margin is gone within about 50 cycles of latency.
+
+================ ======= ================================ ===========
+run              L       stream cycles                    result
+================ ======= ================================ ===========
+``workload``     200     16,644                           PASS
+``bound``        400     16,548                           PASS
+``interleave``   200     17,024                           PASS
+``skew``         200     17,168                           PASS
+================ ======= ================================ ===========
+
+The other seven bench runs pass at 32 lanes as well.
+
+Latency
+~~~~~~~
+
+``make check-latency LANES=32`` measured 20 cycles for every one of the 4,096
+tokens of the workload run, which is the limit. At 32 lanes p enters the FIFO
+2 cycles before q0 reaches the skid, so the V beats, not p, set the latency,
+and it is 2 cycles longer than at 16 lanes.
+
+Short jobs
+~~~~~~~~~~
+
+The bench's ``short`` run (200 back-to-back 16-token jobs, L = 200) measures
+10.16 cycles a token at 32 lanes, about 163 cycles a job against 64 cycles of
+work. A 16-token job is shorter than L / T = 50 tokens, so its memory latency
+is only partly hidden behind the previous job (see Throughput).
+
+Interleaved return
+~~~~~~~~~~~~~~~~~~
+
+The sustained figure is held for bursts returned whole in any order, a
+condition of the router contract. The ``interleave`` run interleaves the beats
+of up to 8 bursts at random (L = 200). At 32 lanes it took 17,024 cycles, an
+overhead of 640 cycles against 260 for whole bursts, and ``axi_rready`` was low
+for 400 offered beats. With beats interleaved the two holding queues fill
+unevenly, and at 32 lanes the bank schedule has no spare write slot to catch
+up, so the rate depends on the memory's order and is not guaranteed. The
+sign-off goal records the overhead (``interleave_overhead_cycles``) in every
+run.
 
 Appendix: exp2 table
 --------------------
