@@ -9,6 +9,8 @@ requirements followed (C1 to C6), and our own work on the plan added the
 findings marked P. The F rows come from a review of the repeater floorplan
 of the pass-through. The G rows come from a review of the port-register
 branches and the scan order by tree arrival, worked on r12's tree figures.
+The D and X rows come from two reviews of the plan for the 32-lane derivative
+``omsk_kvg_x32``, listed in their own table below.
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +341,117 @@ branches and the scan order by tree arrival, worked on r12's tree figures.
      - None. These 16 paths take their buffers in the tree's hold repair.
      - ``make hold-report`` start class "input port to scan SI" and the
        shift-mode hold of the sign-off run
+
+Derivative at 32 lanes
+----------------------
+
+The plan of ``omsk_kvg_x32`` was reviewed twice before its RTL change, each
+time from the requirements, the specification and the derivative's plan
+alone. The first review (rows D1 to D4) also had the derivative's draft
+limits. The second (rows X1 and X2) worked the credit loop, the bank schedule
+with every bank busy, the softmax recurrence at a token in 4 cycles, the
+latency, the memory-latency bound, the pass-through across the wider die and
+the outline, with small cycle models of the holding buffer and the output
+credit built from the documents. What it found sound is listed after the
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - Beats interleaved over 8 IDs fill the two holding queues unevenly, and
+       at 32 lanes the bank schedule has no spare write slot, so the plan
+       estimated about 0.8 beats a cycle, about 20,500 cycles for 4,096 tokens
+       against 18,184. The draft limits bounded only the workload run.
+     - high
+     - As R5, the sustained figure is held for bursts returned whole in any
+       order. The limits record the interleaved overhead in every run. The
+       bench's ``interleave`` run at 32 lanes took 17,024 cycles (overhead
+       640), inside the limit, so the queues were left as they are (X1).
+     - bench ``interleave`` of ``omsk_kvg_x32``, figure
+       ``interleave_overhead_cycles`` of its sign-off runs
+   * - D2
+     - The outline estimate left out the four further skid beats (4 x 269
+       flops and their multiplexers, about 550 um2), so about 13,050 um2 of
+       cells and 52,100 um2 of die rather than 51,500.
+     - low
+     - Estimate corrected. The outline is computed from the derivative's own
+       synthesis: 12,736 um2 of cells at the first synthesis give a die of
+       289.3 x 181.2 um (52,418 um2) at 48%.
+     - run x01 (first synthesis of the derivative)
+   * - D3
+     - A macro renamed ``omsk_kvg_x32`` after sign-off would deliver a GDS,
+       netlist and SPEF other than the ones that DRC, LVS and timing judged.
+     - low
+     - No rename. The derivative's views keep the name ``omsk_kvg`` in
+       ``handoff/omsk_kvg_x32``, and the integration notes say that a chip
+       takes one of the two macros.
+     - ``rebuilt`` of the derivative's sign-off run, its drc and lvs on its
+       own GDS
+   * - D4
+     - The base macro's integration notes give the top 1.92% of the 3% on VDD
+       from a macro drop of 0.58%. At 32 lanes the logic power about doubles,
+       so the published share would leave the path above 3%.
+     - low
+     - The derivative's integration notes derive the top's share of each
+       rail from the derivative's own measured drop.
+     - sign-off ``ir`` of run x02, integration notes
+   * - X1
+     - With beats of 8 IDs interleaved at random, a run of one half's beats can
+       be as long as the outstanding IDs. That half's queue fills while the
+       other half's write slots pass empty. A model of the two 4-place queues
+       gave 0.86 beats a cycle, about 19,300 cycles for 4,096 tokens, and the
+       limit needs 0.914.
+     - medium
+     - Not taken. The review proposed one shared 8-place queue from which the
+       writer takes the oldest beat of the write half, or split queues of 7
+       places each (about 3,100 flops). The RTL does better than the model:
+       the bench's ``interleave`` run, beats of up to 8 bursts at random,
+       took 17,024 cycles at 32 lanes (about 0.98 beats a cycle after the
+       start), and ``skew``, runs of one bank half over 16 outstanding bursts,
+       17,168, both inside 18,184. The router condition of R5 stays, since no
+       run proves the rate for every order.
+     - bench ``interleave`` and ``skew`` of ``omsk_kvg_x32``, figure
+       ``interleave_overhead_cycles`` of its sign-off runs
+   * - X2
+     - The documents gave two rules for the K-read limit: eight tokens between
+       the K and V readers, and eight tokens between the K read and the
+       output. Under the first, a long ``out_ready`` hold with a 12-beat skid
+       needs 11 entries of the 8-entry p and c FIFO.
+     - low
+     - The RTL counts K reads against tokens that leave the output, so the
+       FIFO never holds more than eight tokens. The specification states that
+       rule alone, and ``kvg_out`` asserts that the FIFO never overflows.
+     - bench runs ``backpressure``, ``resets``, ``contexts``, ``interleave``
+       and ``skew`` at 32 lanes, with the RTL's assertions
+
+The second review found these cases sound:
+
+* Credit loop. With the credit of a token's last beat back 9 cycles after the
+  V decision at 32 lanes, the skid needs 9 beats with ``out_ready`` high and
+  11 to restart without a gap after a long hold, so 12 beats serve with no
+  cycle to spare on the restart. At 16 lanes the loop needs 8. With
+  ``out_ready`` alternating the stream runs at 8 cycles a token and loses no
+  beat.
+* Bank schedule. Each phase has the V reader on one pair, the K reader on the
+  other pair of the same half and the writer on the other half, so all eight
+  banks are used once in every cycle, and whole bursts stream at one beat a
+  cycle with 4 places a half.
+* Softmax. The running-max loop is one compare and select, and the
+  running-sum loop about one FP32 add, against 4 cycles.
+* Latency. The stages sum to 18 cycles, 19 if the wider adder tree takes a
+  further stage, against 20.
+* Memory-latency bound. A tile is held for L + 117 cycles against 512 cycles
+  of work in the slots, so the stream has no gap up to L of about 395 and
+  meets 18,184 cycles up to about 455.
+* Pass-through. The die is about 8 um wider. The middle segment, set by the
+  pair pitch, stays 107 um, and the three segments give about 184, 68 and
+  128 ps of slew at SS against the aim of 256 ps.
+* Outline. About 13,080 um2 of cells and 52,120 um2 of die (288.8 x 180.5 um)
+  by its estimate, against the plan's 52,100 um2.
