@@ -41,6 +41,7 @@ help:
 	@echo "make checks         four-state start-up simulation and latency probe, each also on a bad input"
 	@echo "make own-checks     Vt mix, utilization, clock tree, crossbar, scan shift, start-up and latency, each also on a bad input"
 	@echo "make signoff        every stage from synthesis to GDS, the own checks and the whole sign-off run"
+	@echo "make signoff-x32    the same for the derivative omsk_kvg_x32 (LANES=32, build/x32); any target takes LANES=32"
 	@echo "make synth | floorplan | place | stitch | cts | grt | route | eco | fill | final | gds | early | check-physical | picture"
 
 # REFERENCE MODEL
@@ -98,6 +99,11 @@ signoff: gds
 	  own=$$(cat $(REPORTS_DIR)/own_checks_status.txt); \
 	  echo "own checks: status $$own, sign-off run: status $$run"; exit $$((own || run))
 
+# The derivative's whole run, as make signoff at 32 lanes.
+.PHONY: signoff-x32
+signoff-x32:
+	$(MAKE) --no-print-directory signoff LANES=32
+
 include flow/flow.mk
 include scripts/checks.mk
 OWN_CHECKS_SCAN = check-scan check-scan-fault check-scan-final
@@ -110,36 +116,41 @@ checks: check-startup check-startup-fault check-latency check-latency-fault chec
 
 # CI
 # The parts run side by side, each with its own log in build/ci and a pinned share of the
-# 15 cores. What reads the global placement starts once the flow has written it, and takes
-# the flow's share: 4 cores for the early run, the longest of them, and 1 each for the
-# physical check and the goals.
+# 15 cores, for omsk_kvg and then for omsk_kvg_x32 (parts named *_x32). What reads a global
+# placement starts once the flow has written it, and takes the flow's share: the early
+# run, the longest of them, and one core each for the physical check and the goals.
 CI_BUILD = build/ci
-CI_SIGNOFF_CORES ?= 6
-CI_TEST_CORES ?= 3
-CI_FLOW_CORES ?= 6
-CI_EARLY_CORES ?= 4
-CI_PARTS = function tests place early physical goals
+CI_SIGNOFF_CORES ?= 3
+CI_TEST_CORES ?= 2
+CI_FLOW_CORES ?= 4
+CI_EARLY_CORES ?= 2
+CI_VARIANTS = 16: 32:_x32
+CI_PARTS = tests $(foreach variant,$(CI_VARIANTS),$(foreach part,function place early physical goals,$(part)$(word 2,$(subst :, ,$(variant)))))
 
-.PHONY: ci-early signoff-goals
+.PHONY: ci-early ci-physical signoff-goals
 
 # Runs the make goals $(2) as part $(1), and keeps its status and time.
 ci_part = { start=$$(date +%s); echo "$(1): started"; \
   $(MAKE) --no-print-directory $(2) > $(CI_BUILD)/$(1).log 2>&1; \
   echo "$$? $$(($$(date +%s) - start))" > $(CI_BUILD)/$(1).status; echo "$(1): finished"; }
 
+# The parts of one variant: $(1) is the lane count, $(2) the suffix of its part names.
+ci_variant = $(call ci_part,function$(2),signoff-bench LANES=$(1) SIGNOFF_CORES=$(CI_SIGNOFF_CORES)) & \
+  { $(call ci_part,place$(2),global-place LANES=$(1) NUM_CORES=$(CI_FLOW_CORES)); \
+    if grep -q '^0 ' $(CI_BUILD)/place$(2).status; then \
+      $(call ci_part,early$(2),ci-early LANES=$(1) SIGNOFF_CORES=$(CI_EARLY_CORES)) & \
+      $(call ci_part,physical$(2),ci-physical LANES=$(1)) & \
+      $(call ci_part,goals$(2),signoff-goals LANES=$(1) SIGNOFF_CORES=1) & \
+      wait; \
+    fi; }
+
 test:
 	@rm -rf $(CI_BUILD)
 	@mkdir -p $(CI_BUILD)
 	@date +%s > $(CI_BUILD)/start
-	@$(call ci_part,function,signoff-bench SIGNOFF_CORES=$(CI_SIGNOFF_CORES)) & \
-	  $(call ci_part,tests,model-test sim checks SIM_JOBS=$(CI_TEST_CORES)) & \
-	  { $(call ci_part,place,global-place NUM_CORES=$(CI_FLOW_CORES)); \
-	    if grep -q '^0 ' $(CI_BUILD)/place.status; then \
-	      $(call ci_part,early,ci-early SIGNOFF_CORES=$(CI_EARLY_CORES)) & \
-	      $(call ci_part,physical,check-physical check-physical-fault EARLY_ODB=$(GLOBAL_ODB) NUM_CORES=1) & \
-	      $(call ci_part,goals,signoff-goals SIGNOFF_CORES=1) & \
-	      wait; \
-	    fi; } & \
+	@$(call ci_part,tests,model-test sim checks SIM_JOBS=$(CI_TEST_CORES)) & \
+	  $(call ci_variant,16,) & \
+	  $(call ci_variant,32,_x32) & \
 	  wait
 	@status=0; for part in $(CI_PARTS); do \
 	  log=$(CI_BUILD)/$$part.log; \
@@ -157,6 +168,9 @@ test:
 # The flow's checks one after another.
 ci-flow:
 	$(MAKE) --no-print-directory ci-early check-physical check-physical-fault signoff-goals EARLY_ODB=$(GLOBAL_ODB)
+
+ci-physical: $(GLOBAL_ODB)
+	$(MAKE) --no-print-directory check-physical check-physical-fault EARLY_ODB=$(GLOBAL_ODB) NUM_CORES=1
 
 ci-early: $(GLOBAL_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_ODB) -j $(SIGNOFF_CORES)

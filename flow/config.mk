@@ -46,7 +46,13 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_registers.tcl
 # overwrites DONT_USE_CELLS, so flow.mk passes this list on make's command line.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The 32-lane route runs at 12 threads: the 16-lane route peaked at 41.3 GB of the 48 GiB
+# at 14 (run r14), and the derivative has about 13% more cells.
+ifeq ($(LANES),32)
+export NUM_CORES = 12
+else
 export NUM_CORES = 14
+endif
 export SKIP_REPORT_METRICS = 1
 
 # LIBRARIES FOR THE OWN STAGES
