@@ -54,6 +54,8 @@ r14   312c324    16      clock tree   -14.4     -67.4      -4.0 FF    n/a       
 r14   312c324    16      global rt.   +10.5     0.0        +5.0 FF    0          n/a    n/a           r14_port_branches_and_scan_order.rst
 r14   312c324    16      detail rt.   +17.0     0.0        -0.1 FF    0          0      n/a           r14_port_branches_and_scan_order.rst
 r14   312c324    16      ECO          +14.1     0.0        +3.0 FF    0          0      13,481        r14_port_branches_and_scan_order.rst
+x01   f895056    32      synthesis    n/a       n/a        n/a        n/a        n/a    12,736        x01_derivative_synthesis_and_placement.rst
+x01   ddff41d    32      placement    +11.1     0.0        +11.9      n/a        n/a    14,898        x01_derivative_synthesis_and_placement.rst
 ===== ========== ======= ============ ========= ========== ========== ========== ====== ============= =========================
 
 Area is the standard-cell area without macros (11,938 um2 for the ten
