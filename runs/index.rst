@@ -56,6 +56,11 @@ r14   312c324    16      detail rt.   +17.0     0.0        -0.1 FF    0         
 r14   312c324    16      ECO          +14.1     0.0        +3.0 FF    0          0      13,481        r14_port_branches_and_scan_order.rst
 x01   f895056    32      synthesis    n/a       n/a        n/a        n/a        n/a    12,736        x01_derivative_synthesis_and_placement.rst
 x01   ddff41d    32      placement    +11.1     0.0        +11.9      n/a        n/a    14,898        x01_derivative_synthesis_and_placement.rst
+x02   fe17d35    32      placement    +11.1     0.0        +11.9      n/a        n/a    14,898        x02_derivative_first_full_pass.rst
+x02   fe17d35    32      clock tree   +1.2      0.0        -24.0 FF   n/a        n/a    n/a           x02_derivative_first_full_pass.rst
+x02   fe17d35    32      global rt.   +10.7     0.0        +5.1 FF    0          n/a    n/a           x02_derivative_first_full_pass.rst
+x02   fe17d35    32      detail rt.   +12.0     0.0        -2.4 FF    0          0      n/a           x02_derivative_first_full_pass.rst
+x02   fe17d35    32      ECO          +13.3     0.0        +3.2 FF    0          0      15,338        x02_derivative_first_full_pass.rst
 ===== ========== ======= ============ ========= ========== ========== ========== ====== ============= =========================
 
 Area is the standard-cell area without macros (11,938 um2 for the ten
@@ -72,7 +77,9 @@ converge. r10's routed layout needed no ECO, and its row is the layout that sign
 judged. r12's ECO row is the flow's extraction after its ECO stage, the layout that
 sign-off judged; its area is the sign-off run's. r13 repeated r12 database for database,
 so only its last row is given. r14's placement is r12's (the same stitched database), and its
-clock-tree row is the tree stage's after the repair in its own session.
+clock-tree row is the tree stage's after the repair in its own session. The
+x rows are the derivative ``omsk_kvg_x32`` at 32 lanes; x02's ECO row is the
+flow's extraction after its ECO stage, and its area the sign-off run's.
 
 The crossbar report (``make check-crossbar``: global-route overflow and wire
 length of the nets on the staging banks' read, write and address pins and of
@@ -91,4 +98,5 @@ r10   3,104 nets, 168,145 um, no overflow
 r12   3,104 nets, 169,895 um, no overflow
 r13   3,104 nets, 169,895 um, no overflow (the same global route as r12)
 r14   3,104 nets, 169,545 um, no overflow
+x02   3,113 nets, 174,890 um, no overflow (omsk_kvg_x32)
 ===== ====================================================================
