@@ -41,6 +41,8 @@ register spread limit and was not taken (record of r14). The port skew is
 46.1 ps at SS, 1.1 ps inside its limit.
 
 Runs r12 and r13 made release 1.0 (below); r10 and r11 are in their records.
+The 32-lane derivative `omsk_kvg_x32` has reached its first full pass and is
+not signed off (section Derivative omsk_kvg_x32).
 
 | target (specification) | measured | source |
 |---|---|---|
@@ -74,34 +76,66 @@ again on the routed wires: the ECO now takes that rule off before its route
 iterations, against 1,529; r10 needed no ECO, and r11's ECO route converged
 in 18 minutes.
 
-RTL freeze: the RTL is frozen at commit 76f767b. It has not changed since
-32d2b7e. Later changes go in as ECOs.
-
-Hold buffers at the clock tree: 4,979 in r14 (8,710 in r12, 8,629 in r10,
-9,756 in r09, 12,938 in r07 with a 10 ps repair margin), and 5,226 in r14's
-final layout (9,317 in r12's). `make hold-report` and `make
-hold-report-final` class them: in r14's final layout 85% delay D pins fed
-from input ports, 8% sit on scan links and 6% on SRAM inputs.
-
-At `LANES = 32` (not the built configuration) the RTL misses the throughput
-target, and the specification states no memory-latency bound there. We built
-the testbench outside the checkout with a copy of `kvg_pkg.sv` at
-`LANES = 32`, since Verilator's `-G` cannot set a package parameter, and ran
-`+test=workload` (L = 200) and `+test=bound +latency=390`. Both fail the
-output-gap check at token 4. With that check off in a copy of the case, 4,096
-tokens take 24,640 to 24,738 cycles at the eleven latencies that we ran from
-0 to 600 cycles, against the limit of 18,184. The V reader's credit for the 8-beat output skid
-comes back one cycle too late for the decision two token periods on, so the
-stream runs at 6 cycles a token. A copy of the RTL with a 12-beat skid passed
-both runs (16,644 and 16,582 cycles), and the repository's RTL keeps 8 beats.
-The commands, the other bench runs at 32 lanes and what was not run are in the
-specification, section Throughput. The design is built and signed off at 16
-lanes only.
+RTL freeze: the 16-lane RTL is frozen at commit 76f767b, and its logic has
+not changed since 32d2b7e. The derivative's work changed two RTL files
+(f895056, f640eef): `LANES` now comes from the define `KVG_LANES`, 16 by
+default, and the output skid's depth follows the token period. At 16 lanes
+both give the release's netlist: with every 16-lane stage from synthesis to
+the tree rebuilt at fe17d35 (3 threads), the last commit that changes the RTL
+or the flow, `1_synth.odb`, `3_3_stitch.odb` and
+`4_1_cts.odb` have r14's SHA-1 (74d09aa, 99d1d5d, 466f206), as have the five
+databases between them. Later changes go in as ECOs.
 
 The three mutants that survive (the error-event flops of `kvg_axi_rx` without
 reset, a query-buffer write enable and the V tile address update) change
 nothing that any input allowed by the specification can show at the ports.
 The reasons are in `runs/b01_bench_and_mutants.rst`.
+
+## Derivative omsk_kvg_x32
+
+`omsk_kvg_x32` is the same RTL built at 32 lanes, a token every 4 cycles, as
+a macro of its own beside release 1.1, which stays the released macro. Any
+target takes `LANES=32`: it reads `designs/omsk_kvg_x32.json` and
+`signoff/omsk_kvg_x32.toml` and builds in `build/x32`. The macro keeps the
+name `omsk_kvg` in every view, and its views are in `handoff/omsk_kvg_x32`.
+
+Its RTL is frozen at commit f640eef, the last commit that changed the RTL.
+Its first full pass (run x02, `make signoff-x32` on a fresh clone of fe17d35,
+12 threads, 2 h 20 min, peak 44.3 GB) called for no RTL change. Later RTL
+changes need a reason from a report, a review or a failing test.
+
+It is not signed off. x02 reached the GDS and ended `SIGNOFF FAIL
+omsk_kvg_x32 (not signed off): 27 passed; failed: clocks, rebuilt`, with the
+own checks failing `check-clock` and `check-clock-final` only. `rebuilt`
+failed for want of committed views, which are now x02's (`--only rebuilt` on
+x02's build: 4 of 4). The clock tree leaves one branch buffer in the east
+column, 65 um from its leaves in the AXI strip over P3, because the tree stage
+skips a branch with a dummy load, and about 100 registers arrive up to 150 ps
+late (record of x02).
+
+| target (specification) | measured at 32 lanes | source |
+|---|---|---|
+| setup and hold at SS and FF | setup +6.5 ps at SS, hold +3.2 ps at FF, +5.1 at SS | sign-off run of x02 |
+| port skew at most 47.15 ps | not met: 97.5 ps at SS on 2 of 2,390 port registers | sign-off run of x02 |
+| routing, DRC, LVS | no overflow, 0 router violations, drc and lvs pass | run x02 |
+| static IR drop within 3% | VDD 0.68%, VSS 0.73% at 124.4 mW (TT, workload) | sign-off run of x02 |
+| 4,096 tokens within 4,096 x 4 + 1,800 = 18,184 cycles | 16,644 cycles (overhead 260), 16,548 at the bound of 400 cycles | bench `workload`, `bound` |
+| the same with beats interleaved over 8 IDs (recorded) | 17,024 cycles (overhead 640) | bench `interleave` |
+| latency at most 20 cycles | 20 cycles for every one of 4,096 tokens, no margin | `make check-latency LANES=32` |
+| bench, coverage, mutants | 11 of 11 runs at 32 lanes; lines 98.9%, branches 98.6%; mutants 30 of 30 and 18 of 20 | sign-off run of x02 |
+| SLVT at most 35% | 19.5% at synthesis, 12.2% routed | run x01, `make check-vt` |
+| cells (estimate) | 99,054 at synthesis, 109,892 routed without fill and taps | runs x01, x02 |
+| outline 1.6:1 at 48% | 289.33 x 181.17 um (52,418 um2), 48.0% of the synthesized cells and macros | run x01, `make check-utilization` |
+| clock spread, our limit 94 ps | not met: 184.5 ps on the tree, 140.6 ps at SS and 112.3 ps at FF on the final layout | `make check-clock`, `check-clock-final` |
+| crossbar nets | 3,113 nets, 174,890 um, no overflow | `make check-crossbar` |
+
+Open: the tree (pending list, record of x02), which a trial at the tree stage
+brought from 184.5 to 115.9 ps by leaving the dummy loads out of the branch
+rule, a change that also moves the 16-lane tree; the latency at its limit; a
+bench case of random interleaving that proves the interleaved rate for every
+order, which the locked testbench does not have; the two surviving mutants at
+32 lanes (the query-buffer write enable and the V tile address update, as at
+16 lanes); the derivative's limits, which have no outline goal yet.
 
 ## Release 1.1
 
@@ -189,6 +223,7 @@ holds them as empty cells for the chip's merge to fill.
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog RTL, top module `omsk_kvg` |
+| `designs/` | the design file of the derivative `omsk_kvg_x32` (`design.json` is the 16-lane one) |
 | `model/` | Python reference model and its tests |
 | `murphi/` | Murphi models of the tile protocol and the staging pipeline |
 | `tb/` | self-checking testbench and the project's simulation models of the SRAMs and the clock gate |
@@ -197,7 +232,7 @@ holds them as empty cells for the chip's merge to fill.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
-| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r14 |
+| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r14; `handoff/omsk_kvg_x32/` the derivative's, from run x02 |
 
 ## Tools
 
