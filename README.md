@@ -245,21 +245,29 @@ NumPy and pytest. `make model` needs Debian's `rumur`.
 
     make test
 
-It runs three parts side by side, each with its own log in `build/ci` and a
-pinned share of the 15 cores: the reference model's tests, every bench run in
+It runs side by side the reference model's tests, every bench run in
 Verilator and the project's own checks (`make checks`: a four-state start-up
-simulation in Icarus, the latency probe and the hand-off view checks, each also
-run once on a bad input); `signoff run signoff/omsk_kvg.toml --only
-lock,design,bench,coverage,mutants`; and synthesis with the flow through global
-placement. Once that database is written, `signoff run --early` on it, the
-physical check of the floorplan and scan targets (also on a deliberately wrong
-settings file) and `signoff run --only bench,placement,goals` on it, which
-gives the die area for its goal, run side by side as well. CI (`.ci/run`)
-installs what these use and calls it. On a clean clone of the release commit
-0f62e10, with nothing else running on the machine, it took 12 minutes 33
-seconds (753 s; the parts side by side 751 s: placement 656 s, then the early
-run 95 s, the physical check 10 s and the goals 49 s, with the tests 53 s and
-the bench and sign-off parts 131 s beside the placement). On a clean clone of
+simulation in Icarus, the latency probe and the hand-off view checks, each
+also run once on a bad input), and, for `omsk_kvg` and for the derivative
+`omsk_kvg_x32` each (parts named `*_x32`, `LANES=32`), `signoff run --only
+lock,design,bench,coverage,mutants` on the level's configuration, and
+synthesis with the flow through global placement. Once a level's database is
+written, `signoff run --early` on it, the physical check of the floorplan and
+scan targets (also on a deliberately wrong settings file) and `signoff run
+--only bench,placement,goals` on it, which gives the die area for its goal, run
+side by side as well. Every part has its own log in `build/ci` and a pinned
+share of the 15 cores (tests 2, each sign-off bench part 3, each flow part 4,
+each early run 2). CI (`.ci/run`) installs what these use and calls it. On a
+clean clone of commit 3981d97, with nothing else running on the machine, it
+took 16 minutes 16 seconds (977 s; the parts side by side 974 s). At 16 lanes:
+placement 665 s, then the early run 162 s, the physical check 10 s and the
+goals 45 s, with the bench part 210 s beside it. At 32 lanes: placement
+799 s, the early run 175 s, the physical check 11 s and the goals 45 s, with
+the bench part 228 s. The tests took 67 s. On a clean clone of the release
+commit 0f62e10, before the derivative's parts, it took 12 minutes 33 seconds
+(753 s; the parts 751 s: placement 656 s, then the early run 95 s, the
+physical check 10 s and the goals 49 s, with the tests 53 s and the bench and
+sign-off parts 131 s beside the placement). On a clean clone of
 commit 1804b6b it took 18 minutes 41 seconds, of which the parts took 1,119 s (an ECO trial of 8
 threads ran beside it). On a clean clone of 39b6013 it took 23 minutes 10
 seconds (parts 1,388 s), with a whole `make signoff` of 14 threads and a
