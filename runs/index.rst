@@ -100,3 +100,16 @@ r13   3,104 nets, 169,895 um, no overflow (the same global route as r12)
 r14   3,104 nets, 169,545 um, no overflow
 x02   3,113 nets, 174,890 um, no overflow (omsk_kvg_x32)
 ===== ====================================================================
+
+Bench runs under the sign-off command (``--only lock,design,bench,coverage,mutants``):
+
+===== ========== ======= ============= ============== ============ ========= =========== =========================
+run   commit     LANES   workload      interleave     lines        branches  mutants     record
+===== ========== ======= ============= ============== ============ ========= =========== =========================
+b01   e055904    16      32,833        n/a            n/a          n/a       28/30 18/20 b01_bench_and_mutants.rst
+b02   3981d97    32      16,644        17,024         98.9%        98.6%     30/30 18/20 b02_bench_at_32_lanes.rst
+===== ========== ======= ============= ============== ============ ========= =========== =========================
+
+Workload and interleave are the bench's cycles for 4,096 tokens (limit 18,184
+at 32 lanes). b01's run had no coverage check, and its record gives no
+interleave figure.

@@ -122,7 +122,7 @@ late (record of x02).
 | 4,096 tokens within 4,096 x 4 + 1,800 = 18,184 cycles | 16,644 cycles (overhead 260), 16,548 at the bound of 400 cycles | bench `workload`, `bound` |
 | the same with beats interleaved over 8 IDs (recorded) | 17,024 cycles (overhead 640) | bench `interleave` |
 | latency at most 20 cycles | 20 cycles for every one of 4,096 tokens, no margin | `make check-latency LANES=32` |
-| bench, coverage, mutants | 11 of 11 runs at 32 lanes; lines 98.9%, branches 98.6%; mutants 30 of 30 and 18 of 20 | sign-off run of x02 |
+| bench, coverage, mutants | 11 of 11 runs at 32 lanes; lines 98.9%, branches 98.6%; mutants 30 of 30 and 18 of 20 | sign-off run of x02, record b02 |
 | SLVT at most 35% | 19.5% at synthesis, 12.2% routed | run x01, `make check-vt` |
 | cells (estimate) | 99,054 at synthesis, 109,892 routed without fill and taps | runs x01, x02 |
 | outline 1.6:1 at 48% | 289.33 x 181.17 um (52,418 um2), 48.0% of the synthesized cells and macros | run x01, `make check-utilization` |
