@@ -134,3 +134,21 @@ the 16-lane macro signed off again; then a tree that meets 94 ps, after which
 the port registers' lead can be set against the new mean as for r14.
 
 Not done: a second full pass, and the release bars of the derivative.
+
+Repeat from a clean clone (x03)
+-------------------------------
+
+``make signoff-x32`` on a fresh clone of 3981d97 (the same RTL and flow as
+fe17d35, with x02's views and the pending list committed), 12 threads, took
+2 h 17 min 20 s at a peak of 44.5 GB. It gave x02's figures again, digit for
+digit: setup +6.488 ps at SS, hold +3.199 ps at FF, 99,054 cells at synthesis,
+15,338 um2 of cells routed, 946,600 um of wire, 124.45 mW, SLVT 12.2%, and the
+same clock figures (tree spread 184.5 ps, final 140.6 ps at SS and 112.3 ps at
+FF, port skew 97.5 ps at SS). With the views and the pending rows in, the
+sign-off run ended::
+
+    SIGNOFF OPEN omsk_kvg_x32 (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, levels, faults, record
+
+``rebuilt`` passed 4 of 4 against the committed views. The own checks failed
+``check-clock`` and ``check-clock-final`` only; every fault case failed as it
+must, and both scan shift checks passed on 8 chains.
