@@ -58,8 +58,17 @@ if {$spef ne ""} {
 # The SDC follows the parasitics, because its port budgets count from the register nearest
 # the mean arrival as the SDC finds it. Read first, it chose that register without the
 # extracted wires, and x04's report read hold 16 ps better than sign-off at FF.
+# The parasitics are then read again, so that the SDC's port loads are timed on them (see
+# flow/scripts/eco.tcl).
 set ::clock_tree_built 1
 read_constraints
+if {$spef ne ""} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -placement
+}
 set hold_wns [worst_slack -min -corner ff]
 set hold_tns [total_negative_slack -min -corner ff]
 

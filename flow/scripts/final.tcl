@@ -1,7 +1,13 @@
 source [file join [file dirname [info script]] stage.tcl]
 
+# The SDC is read after the SPEF, and the SPEF again after the SDC, as in the ECO stage
+# (flow/scripts/eco.tcl), so that the port budgets count from the register that sign-off
+# chooses; read first, it chose that register on arrivals without the extracted wires.
 set ::clock_tree_built 1
-open_stage 5_4_fill {ss ff}
+read_libraries {ss ff}
+read_db $::env(RESULTS_DIR)/5_4_fill.odb
+source $::env(RC_FILE)
+set_dont_use $::env(STAGE_DONT_USE)
 set block [ord::get_db_block]
 
 # VIEWS
@@ -11,6 +17,10 @@ write_verilog $::env(RESULTS_DIR)/6_final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+read_constraints
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }

@@ -1,8 +1,12 @@
 source [file join [file dirname [info script]] stage.tcl]
 
 # The tree is built, so the SDC propagates the clocks and counts port budgets from it.
+# The SDC is read only once the global route's parasitics are estimated (see CONSTRAINTS).
 set ::clock_tree_built 1
-open_stage 4_1_cts {ss ff}
+read_libraries {ss ff}
+read_db $::env(RESULTS_DIR)/4_1_cts.odb
+source $::env(RC_FILE)
+set_dont_use $::env(STAGE_DONT_USE)
 set block [ord::get_db_block]
 set start_count 0
 foreach inst [$block getInsts] {
@@ -26,6 +30,17 @@ file delete -force $::env(REPORTS_DIR)/5_grt_congestion_first.rpt $::env(REPORTS
 # record judges it.
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/5_grt_congestion_first.rpt
+
+# CONSTRAINTS
+# The port budgets count from the register nearest the mean arrival as the SDC finds it,
+# so the SDC is read on the global route's parasitics, as sign-off reads it on the
+# extracted ones. Read before them, as up to x04, it chose that register on arrivals
+# without wires: on x04's global-routed database it chose axi_rx/queue_addr[0][17] and
+# read hold -3.3 ps at FF on 11 endpoints; read after them, out/skid_data[5][237] and
+# -21.7 ps on 1,304 endpoints, near the -19.7 ps on 1,051 that x04's extracted layout
+# gave with the SDC read after its SPEF. The misses then went to the ECO, after routing.
+estimate_parasitics -global_routing
+read_constraints
 
 # REPAIR
 # Slew and capacitance first, then setup and hold on global-route parasitics. The new
