@@ -572,6 +572,15 @@ FF that is about 38 ps for a register at the mean (25 ps of derates). In r12
 the tree stage put 5,245 hold buffers, 3.9 on each D pin that took any, in
 front of these registers. We clock them early instead.
 
+The reference is one register: the one nearest the mean arrival at every
+corner as the SDC finds it when it is read, kept as the ``-reference_pin`` of
+every port delay. It therefore depends on the parasitics loaded at that
+moment. The global route, the ECO and the final report read the SDC only
+after their parasitics (and the SPEF again after it), as sign-off reads it on
+the extracted layout. Read before them, as up to run x04, the reference stood
+about 17 ps later at FF than sign-off's, and x04 missed hold from input ports
+by 12.9 ps at sign-off; x05 met it by 2.4 ps (record of x05).
+
 * The port registers are the flops whose D input is reached from ``axi_*``,
   ``cmd_*``, ``out_ready`` or ``pass_in`` through combinational cells only,
   1,750 in all (598 AXI, 258 command, 334 south, 560 pass-through).

@@ -66,6 +66,10 @@ x04   d0e4b99    32      clock tree   +10.2     0.0        -1.1 FF    n/a       
 x04   d0e4b99    32      global rt.   +11.1     0.0        +5.0 FF    0          n/a    n/a           x04_clock_tree_rule.rst
 x04   d0e4b99    32      detail rt.   -4.0      -4.0       -6.4 FF    0          0      n/a           x04_clock_tree_rule.rst
 x04   d0e4b99    32      ECO          +15.4     0.0        +3.1 FF    0          0      15,000        x04_clock_tree_rule.rst
+x05   bf404dd    32      clock tree   +10.2     0.0        -1.1 FF    n/a        n/a    n/a           x05_port_reference_at_global_route.rst
+x05   bf404dd    32      global rt.   +11.8     0.0        +5.0 FF    0          n/a    n/a           x05_port_reference_at_global_route.rst
+x05   bf404dd    32      detail rt.   +0.1      0.0        -8.1 FF    0          0      n/a           x05_port_reference_at_global_route.rst
+x05   bf404dd    32      ECO          +0.1      0.0        +2.9 FF    0          0      15,137        x05_port_reference_at_global_route.rst
 ===== ========== ======= ============ ========= ========== ========== ========== ====== ============= =========================
 
 Area is the standard-cell area without macros (11,938 um2 for the ten
@@ -83,9 +87,10 @@ judged. r12's ECO row is the flow's extraction after its ECO stage, the layout t
 sign-off judged; its area is the sign-off run's. r13 repeated r12 database for database,
 so only its last row is given. r14's placement is r12's (the same stitched database), and its
 clock-tree row is the tree stage's after the repair in its own session. The
-x rows are the derivative ``omsk_kvg_x32`` at 32 lanes; x02's and x04's ECO rows are the
-flow's extraction after the ECO stage, and their areas the sign-off run's. Sign-off read
-x04's hold at FF as -12.9 ps (see its record).
+x rows are the derivative ``omsk_kvg_x32`` at 32 lanes; x02's, x04's and x05's ECO rows
+are the flow's extraction after the ECO stage, and their areas the sign-off run's. Sign-off read
+x04's hold at FF as -12.9 ps (see its record) and x05's as +2.4 ps. x05's tree is x04's (the
+same database), and its detailed-route row is the ECO stage's reading before its repair.
 
 The crossbar report (``make check-crossbar``: global-route overflow and wire
 length of the nets on the staging banks' read, write and address pins and of
@@ -106,6 +111,7 @@ r13   3,104 nets, 169,895 um, no overflow (the same global route as r12)
 r14   3,104 nets, 169,545 um, no overflow
 x02   3,113 nets, 174,890 um, no overflow (omsk_kvg_x32)
 x04   3,104 nets, 57.1 um a net on average, no overflow (omsk_kvg_x32; the report of this run gives no total)
+x05   3,104 nets, 57.1 um a net on average, no overflow (omsk_kvg_x32; no total in the report)
 ===== ====================================================================
 
 Bench runs, under the sign-off command (``--only lock,design,bench,coverage,mutants``) except b03:

@@ -27,19 +27,19 @@ omsk_kvg_x32,bench_short_cycles_per_token,10
 omsk_kvg_x32,bench_short_cycles_per_token_x100,1016
 omsk_kvg_x32,bench_skew_stream_cycles,17168
 omsk_kvg_x32,bench_stream_cycles,16644
-omsk_kvg_x32,cell_area_um2,15000
+omsk_kvg_x32,cell_area_um2,15137.4
 omsk_kvg_x32,core_area_um2,51406.7
 omsk_kvg_x32,die_area_um2,52418.3
 omsk_kvg_x32,excepted_endpoints,6319
 omsk_kvg_x32,exceptions,9
-omsk_kvg_x32,hold_slack_ns,-0.012917
+omsk_kvg_x32,hold_slack_ns,0.002416
 omsk_kvg_x32,interleave_overhead_cycles,640
 omsk_kvg_x32,lanes,32
 omsk_kvg_x32,max_delays_ns,10.943
 omsk_kvg_x32,period_ns,0.943
-omsk_kvg_x32,power_mw,122.922
-omsk_kvg_x32,setup_slack_ns,0.015361
+omsk_kvg_x32,power_mw,123.317
+omsk_kvg_x32,setup_slack_ns,9.4e-05
 omsk_kvg_x32,stream_overhead_cycles,260
 omsk_kvg_x32,synth_cells,99054
 omsk_kvg_x32,timed_endpoints,75213
-omsk_kvg_x32,wire_length_um,933075
+omsk_kvg_x32,wire_length_um,938825

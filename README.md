@@ -41,8 +41,9 @@ register spread limit and was not taken (record of r14). The port skew is
 46.1 ps at SS, 1.1 ps inside its limit.
 
 Runs r12 and r13 made release 1.0 (below); r10 and r11 are in their records.
-The 32-lane derivative `omsk_kvg_x32` has reached its second full pass and is
-not signed off (section Derivative omsk_kvg_x32).
+The 32-lane derivative `omsk_kvg_x32` has reached its third full pass, which
+passed every check of the layout, and is not yet signed off by a release run
+(section Derivative omsk_kvg_x32).
 
 Since commit 2a7bdd3 the tree stage has a new rule for both macros (record
 `runs/x04_clock_tree_rule.rst`): the leaf branches move to the centre of
@@ -116,37 +117,42 @@ Its RTL is frozen at commit f640eef, the last commit that changed the RTL.
 No full pass has called for an RTL change. Later RTL changes need a reason
 from a report, a review or a failing test.
 
-It is not signed off. Its second full pass (run x04, `make signoff-x32` on a
-fresh clone of d0e4b99, 12 threads, 2 h 39 min, peak 44.0 GB) ended
-`SIGNOFF FAIL omsk_kvg_x32 (not signed off): 25 passed; failed: slack,
-clocks, rebuilt`, with every own check passing. `clocks` failed only on a
-pending row with nothing left under it, now removed (port skew 46.8 ps), and
-`rebuilt` on the Liberty views, which are now x04's. Hold misses at sign-off
-on paths from input ports, by 12.9 ps at FF on 1,001 endpoints, where the
-flow's own final report reads +3.1 ps. Sign-off's reference register for the
-port budgets is clocked 16.6 ps ahead of the flow's mean at FF, which matches
-that gap. The ECO stage reads the SDC before its SPEF and so picks another
-reference register; read after the SPEF, the flow's own parasitics give
--13.2 ps, as sign-off does (pending list, record of x04). The first pass (x02) and its repeat
-(x03) missed the clock limits, which the new tree rule now meets.
+It is not yet signed off by a release run. Its third full pass (run x05,
+`make signoff-x32` on a fresh clone of bf404dd, 12 threads, 3 h 07 min, peak
+45.6 GB) ended `SIGNOFF FAIL omsk_kvg_x32 (not signed off): 26 passed;
+failed: slack, rebuilt`, with every own check passing. Both failures are of
+the committed files, not of the layout: `slack` passed every setup, hold and
+output item and failed only on the pending row for hold, which had nothing
+left under it and is removed, and `rebuilt` on the Liberty views, which are
+now x05's. x04 had missed hold from input ports by 12.9 ps at FF because the
+global route, the ECO and the final report read the SDC before their
+parasitics, and so counted the port budgets from another register than
+sign-off chooses; since bf404dd they read it after them, the global route
+repairs those paths before the detailed route, and x05 met hold by 2.4 ps at
+FF (record `runs/x05_port_reference_at_global_route.rst`). A `make
+signoff-x32` on a clean clone of a commit holding x05's views, and
+`--release` on its build, have not run yet. The first pass (x02) and its
+repeat (x03) missed the clock limits, which the tree rule of x04 meets.
 
 | target (specification) | measured at 32 lanes | source |
 |---|---|---|
-| setup and hold at SS and FF | not met: setup +15.4 ps at SS; hold -12.9 ps at FF (1,001 endpoints), -12.0 at SS, -8.8 at TT, all from input ports | sign-off run of x04 |
-| port skew at most 47.15 ps | 46.8 ps at SS | sign-off run of x04 |
-| routing, DRC, LVS | no overflow, 0 router violations, drc and lvs pass | run x04 |
-| static IR drop within 3% | VDD 0.71%, VSS 0.65% at 122.9 mW (TT, workload), 18.5 mW of it in the clock | sign-off run of x04 |
+| setup and hold at SS and FF | setup +0.094 ps at SS (+144.1 TT, +206.2 FF), inside the dot product's adder tree; hold +2.4 ps at FF, +4.7 at SS, +6.7 at TT, both modes | sign-off run of x05 |
+| port skew at most 47.15 ps | 46.6 ps at SS | sign-off run of x05 |
+| routing, DRC, LVS | no overflow, 0 router violations, drc and lvs pass | run x05 |
+| static IR drop within 3% | VDD 0.71%, VSS 0.65% at 123.3 mW (TT, workload) | sign-off run of x05 |
 | 4,096 tokens within 4,096 x 4 + 1,800 = 18,184 cycles | 16,644 cycles (overhead 260), 16,548 at the bound of 400 cycles | bench `workload`, `bound` |
 | the same with beats interleaved over 8 IDs (recorded) | 17,024 cycles (overhead 640); over seeds 1 to 16 at most 640, over 1 to 256 at most 792 | bench `interleave`, record b03 |
 | latency at most 20 cycles | 20 cycles for every one of 4,096 tokens, no margin | `make check-latency LANES=32` |
-| bench, coverage, mutants | 11 of 11 runs at 32 lanes; lines 98.9%, branches 98.6%; mutants 30 of 30 and 18 of 20 | sign-off run of x04, record b02 |
-| SLVT at most 35% | 19.5% at synthesis, 12.7% routed | runs x01, x04, `make check-vt` |
-| cells (estimate) | 99,054 at synthesis, 105,467 routed without fill and taps | runs x01, x04 |
-| outline 1.6:1 at 48% (die area at most 52,450 um2) | 289.33 x 181.17 um (52,418 um2), 48.0% of the synthesized cells and macros | runs x01, x04, `make check-utilization`, sign-off goal |
-| clock spread, our limit 94 ps | 89.5 ps on the tree, 89.9 ps at SS and 72.5 ps at FF on the final layout; latest register 447.3 ps on the tree (our 471) | run x04, `make check-clock`, `check-clock-final` |
-| crossbar nets | 3,104 nets, 57.1 um a net on average, no overflow | run x04, `make check-crossbar` |
+| bench, coverage, mutants | 11 of 11 runs at 32 lanes; lines 98.9%, branches 98.6%; mutants 30 of 30 and 18 of 20 | sign-off runs of x04 and x05, record b02 |
+| SLVT at most 35% | 19.5% at synthesis, 12.5% routed | runs x01, x05, `make check-vt` |
+| cells (estimate) | 99,054 at synthesis, 107,354 routed without fill and taps (5,806 of them hold buffers) | runs x01, x05 |
+| outline 1.6:1 at 48% (die area at most 52,450 um2) | 289.33 x 181.17 um (52,418 um2), 48.0% of the synthesized cells and macros | runs x01, x05, `make check-utilization`, sign-off goal |
+| clock spread, our limit 94 ps | 89.5 ps on the tree, 89.6 ps at SS and 72.2 ps at FF on the final layout; latest register 447.3 ps on the tree (our 471) | run x05, `make check-clock`, `check-clock-final` |
+| crossbar nets | 3,104 nets, 57.1 um a net on average, no overflow | run x05, `make check-crossbar` |
 
-Open: hold from input ports at sign-off (pending list, record of x04); the
+Open: the release run (a clean clone of the commit that holds x05's views);
+thin margins, with their causes in the record of x05: setup +0.094 ps at SS
+and port skew 0.55 ps inside its limit; the
 latency at its limit; the two surviving mutants at 32 lanes (the query-buffer
 write enable and the V tile address update, as at 16 lanes). The interleaved
 rate was measured over 256 random orders at both lane counts (record b03),
@@ -247,7 +253,7 @@ holds them as empty cells for the chip's merge to fill.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
-| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r14; `handoff/omsk_kvg_x32/` the derivative's, from run x04 |
+| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r14; `handoff/omsk_kvg_x32/` the derivative's, from run x05 |
 
 ## Tools
 
