@@ -54,6 +54,10 @@ r14   312c324    16      clock tree   -14.4     -67.4      -4.0 FF    n/a       
 r14   312c324    16      global rt.   +10.5     0.0        +5.0 FF    0          n/a    n/a           r14_port_branches_and_scan_order.rst
 r14   312c324    16      detail rt.   +17.0     0.0        -0.1 FF    0          0      n/a           r14_port_branches_and_scan_order.rst
 r14   312c324    16      ECO          +14.1     0.0        +3.0 FF    0          0      13,481        r14_port_branches_and_scan_order.rst
+r15   bf404dd    16      clock tree   +1.5      0.0        +1.4 FF    n/a        n/a    n/a           r15_tree_rule_at_16_lanes.rst
+r15   bf404dd    16      global rt.   +10.0     0.0        +5.0 FF    0          n/a    n/a           r15_tree_rule_at_16_lanes.rst
+r15   bf404dd    16      detail rt.   +25.1     0.0        +0.8 FF    0          0      n/a           r15_tree_rule_at_16_lanes.rst
+r15   bf404dd    16      ECO          +24.6     0.0        +3.0 FF    0          0      13,415        r15_tree_rule_at_16_lanes.rst
 x01   f895056    32      synthesis    n/a       n/a        n/a        n/a        n/a    12,736        x01_derivative_synthesis_and_placement.rst
 x01   ddff41d    32      placement    +11.1     0.0        +11.9      n/a        n/a    14,898        x01_derivative_synthesis_and_placement.rst
 x02   fe17d35    32      placement    +11.1     0.0        +11.9      n/a        n/a    14,898        x02_derivative_first_full_pass.rst
@@ -109,6 +113,7 @@ r10   3,104 nets, 168,145 um, no overflow
 r12   3,104 nets, 169,895 um, no overflow
 r13   3,104 nets, 169,895 um, no overflow (the same global route as r12)
 r14   3,104 nets, 169,545 um, no overflow
+r15   3,104 nets, 54.4 um a net on average, no overflow (no total in the report)
 x02   3,113 nets, 174,890 um, no overflow (omsk_kvg_x32)
 x04   3,104 nets, 57.1 um a net on average, no overflow (omsk_kvg_x32; the report of this run gives no total)
 x05   3,104 nets, 57.1 um a net on average, no overflow (omsk_kvg_x32; no total in the report)

@@ -54,8 +54,17 @@ databases, so main's 16-lane flow no longer rebuilds release 1.1. On r14's
 stitched database it gives a register spread of 68.6 ps at SS on the tree
 (r14: 80.6 ps), 4,165 hold buffers at the tree (r14: 4,979) and port
 registers from 34.3 ps ahead to 6.3 ps behind the mean on the stage's
-estimate (`make cts` at 4 threads, record of x04). No full 16-lane pass has
-run on it yet, so the 16-lane macro is signed off only as release 1.1.
+estimate (`make cts` at 4 threads, record of x04). Run r15 took the 16-lane
+macro through the new rule and the port reference fix of bf404dd (`make grt`,
+then `make signoff` in the same clone, 14 threads): `SIGNOFF FAIL omsk_kvg
+(not signed off): 27 passed; failed: rebuilt`, only because the committed
+Liberty views were r14's, with every own check passing; setup +24.6 ps at SS,
+hold +2.0 ps at FF, port skew 31.7 ps, spread 68.6 ps on the tree and 65.8 ps
+at SS on the final layout, 4,666 hold buffers, 117.5 mW (record
+`runs/r15_tree_rule_at_16_lanes.rst`). `handoff/` now holds r15's views. The
+16-lane macro stays signed off only as release 1.1 (commit 0f62e10, r14's
+views) until one `make signoff` on a clean clone of a commit holding r15's
+views, and `--release` on its build, pass; they have not run yet.
 
 | target (specification) | measured | source |
 |---|---|---|
@@ -253,7 +262,7 @@ holds them as empty cells for the chip's merge to fill.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
-| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r14; `handoff/omsk_kvg_x32/` the derivative's, from run x05 |
+| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r15 (release 1.1's, from r14, are at 0f62e10); `handoff/omsk_kvg_x32/` the derivative's, from run x05 |
 
 ## Tools
 
@@ -292,7 +301,8 @@ sign-off parts 131 s beside the placement). On a clean clone of
 commit 1804b6b it took 18 minutes 41 seconds, of which the parts took 1,119 s (an ECO trial of 8
 threads ran beside it). On a clean clone of 39b6013 it took 23 minutes 10
 seconds (parts 1,388 s), with a whole `make signoff` of 14 threads and a
-sign-off run beside it on the same 15 cores. On a clean clone of 8a6905c it
+sign-off run beside it on the same 15 cores. On a clean clone of a04f220 it passed in 24 minutes 43 seconds (parts
+1,481 s), beside the sign-off run of r15. On a clean clone of 8a6905c it
 passed, but its time (6,672 s) measures nothing: it ran at the lowest
 priority beside run r12, and was stopped for about 52 minutes so that r12's
 detailed route kept the memory.
