@@ -58,6 +58,7 @@ r15   bf404dd    16      clock tree   +1.5      0.0        +1.4 FF    n/a       
 r15   bf404dd    16      global rt.   +10.0     0.0        +5.0 FF    0          n/a    n/a           r15_tree_rule_at_16_lanes.rst
 r15   bf404dd    16      detail rt.   +25.1     0.0        +0.8 FF    0          0      n/a           r15_tree_rule_at_16_lanes.rst
 r15   bf404dd    16      ECO          +24.6     0.0        +3.0 FF    0          0      13,415        r15_tree_rule_at_16_lanes.rst
+r16   90dfcaf    16      ECO          +24.6     0.0        +3.0 FF    0          0      13,415        r16_x06_release_1_2.rst
 x01   f895056    32      synthesis    n/a       n/a        n/a        n/a        n/a    12,736        x01_derivative_synthesis_and_placement.rst
 x01   ddff41d    32      placement    +11.1     0.0        +11.9      n/a        n/a    14,898        x01_derivative_synthesis_and_placement.rst
 x02   fe17d35    32      placement    +11.1     0.0        +11.9      n/a        n/a    14,898        x02_derivative_first_full_pass.rst
@@ -74,6 +75,7 @@ x05   bf404dd    32      clock tree   +10.2     0.0        -1.1 FF    n/a       
 x05   bf404dd    32      global rt.   +11.8     0.0        +5.0 FF    0          n/a    n/a           x05_port_reference_at_global_route.rst
 x05   bf404dd    32      detail rt.   +0.1      0.0        -8.1 FF    0          0      n/a           x05_port_reference_at_global_route.rst
 x05   bf404dd    32      ECO          +0.1      0.0        +2.9 FF    0          0      15,137        x05_port_reference_at_global_route.rst
+x06   90dfcaf    32      ECO          +0.1      0.0        +2.9 FF    0          0      15,137        r16_x06_release_1_2.rst
 ===== ========== ======= ============ ========= ========== ========== ========== ====== ============= =========================
 
 Area is the standard-cell area without macros (11,938 um2 for the ten
@@ -94,7 +96,9 @@ clock-tree row is the tree stage's after the repair in its own session. The
 x rows are the derivative ``omsk_kvg_x32`` at 32 lanes; x02's, x04's and x05's ECO rows
 are the flow's extraction after the ECO stage, and their areas the sign-off run's. Sign-off read
 x04's hold at FF as -12.9 ps (see its record) and x05's as +2.4 ps. x05's tree is x04's (the
-same database), and its detailed-route row is the ECO stage's reading before its repair.
+same database), and its detailed-route row is the ECO stage's reading before its repair. r16 and x06,
+the release runs of 1.2, repeated r15 and x05 (the same databases up to the global route, the same ECO and sign-off
+figures), so only their last rows are given.
 
 The crossbar report (``make check-crossbar``: global-route overflow and wire
 length of the nets on the staging banks' read, write and address pins and of
@@ -114,9 +118,11 @@ r12   3,104 nets, 169,895 um, no overflow
 r13   3,104 nets, 169,895 um, no overflow (the same global route as r12)
 r14   3,104 nets, 169,545 um, no overflow
 r15   3,104 nets, 54.4 um a net on average, no overflow (no total in the report)
+r16   3,104 nets, 168,708 um (54.4 um a net), no overflow (the same global route as r15)
 x02   3,113 nets, 174,890 um, no overflow (omsk_kvg_x32)
 x04   3,104 nets, 57.1 um a net on average, no overflow (omsk_kvg_x32; the report of this run gives no total)
 x05   3,104 nets, 57.1 um a net on average, no overflow (omsk_kvg_x32; no total in the report)
+x06   3,104 nets, 177,183 um (57.1 um a net), no overflow (omsk_kvg_x32; the same global route as x05)
 ===== ====================================================================
 
 Bench runs, under the sign-off command (``--only lock,design,bench,coverage,mutants``) except b03:
