@@ -407,7 +407,7 @@ table.
      - low
      - The derivative's integration notes derive the top's share of each
        rail from the derivative's own measured drop.
-     - sign-off ``ir`` of runs x02, x04 and x05, integration notes
+     - sign-off ``ir`` of runs x02, x04, x05 and x06, integration notes
    * - X1
      - With beats of 8 IDs interleaved at random, a run of one half's beats can
        be as long as the outstanding IDs. That half's queue fills while the

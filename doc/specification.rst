@@ -555,7 +555,11 @@ repaired tree, since the centres of the upper levels fall on the bank row.
 Moving every level, before legalization, raised the mean arrival by 24 ps.
 Sizing every long branch regardless of its arrival gave 100.1 ps at 16 lanes. With the three steps the register spread on the tree at SS is
 89.5 ps at 32 lanes (184.5 ps in x02) and 68.6 ps at 16 lanes (80.6 ps in
-r14), ``make check-clock`` in run x04.
+r14), ``make check-clock`` in run x04; the release runs r16 and x06 built the
+same tree databases and read the same spreads. On their extracted layouts
+(``make check-clock-final``) the spread is 65.8 ps at SS and 58.4 ps at FF at
+16 lanes, 89.6 and 72.2 ps at 32 lanes, and the latest register arrives at
+383.1 and 420.6 ps at SS, inside our 471 ps.
 
 Pins are placed by script in bus order, on M4 and M6 on the west and east edges
 and on M5 and M7 on the north and south edges. Signals route on M2 to M7 and
@@ -629,6 +633,17 @@ so the port skew is 1.1 ps inside its limit and the floor holds only on the
 estimate. The port D pins took 4,437 hold buffers in the final layout (5,497
 in r12), still 3.3 on each buffered pin, because the gain at FF is about half
 of that at SS.
+
+In release 1.2 (runs r16 and x06, with the lead of 26 ps and the floor of
+34 ps) the port registers' median arrival on the final layout is 12.6 to
+20.2 ps ahead of the mean at SS by interface at 16 lanes, and 7.5 to 21.2 ps
+at 32 lanes. The port skew at sign-off is 31.7 ps at 16 lanes (the earliest
+pass-through register) and 46.6 ps at 32 lanes (a late AXI address register
+at 46.6 ps after the mean, which the tree's balance places, not its port
+branch). The final layouts hold 4,666 and 5,806 hold buffers: 3,778 and
+4,440 on functional D pins, 389 and 420 on scan inputs, 381 and 842 on SRAM
+inputs (``make hold-report-final``); the clock takes 17.4 and 18.5 mW of
+117.5 and 123.3 mW at TT.
 
 Scan order
 ~~~~~~~~~~

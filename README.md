@@ -8,83 +8,65 @@ array, runs an online softmax, and streams BF16 probabilities and rescale
 factors south with the V vectors. The macro is one flat ASAP7 block at
 1.06 GHz (943 ps) with ten SRAM macros.
 
-![routed layout](runs/images/r14_routed.png)
+![routed layout](runs/images/r16_routed.png)
 
 ## Status
 
-Release 1.1 (commit 0f62e10) is run r14's layout. r14 was `make signoff` on a
-fresh clone of commit 312c324 with an empty build folder, one invocation, 14
-threads, RTL frozen at 76f767b. Two changes to the tree stage went in for it:
-the registers that capture the input interfaces hang on branch buffers of
-their own and are clocked ahead of the mean arrival that the port budgets
-count from, and each scan chain is ordered again by clock leaf, from the
-latest leaves to the earliest, before the hold repair. The invocation took
-2 h 04 min and ended `SIGNOFF FAIL omsk_kvg (not signed off): 28 passed;
-failed: rebuilt`, since the committed views were then r12's, with every own
-check passing (`own checks: status 0`). 0f62e10 commits r14's views and
-figures, and a sign-off run with `--release` on r14's build at that commit
-ended `SIGNOFF PASS omsk_kvg: 30 passed; not applicable: frozen, antenna,
-levels, faults`, with `release: true` (rebuilt 4 of 4). Record: `runs/r14_port_branches_and_scan_order.rst`.
+Release 1.2 (commit 90dfcaf) signs off both macros: `omsk_kvg` at 16 lanes
+and its 32-lane derivative `omsk_kvg_x32`. Each was signed off by one `make`
+invocation on a fresh clone of 90dfcaf with an empty build folder, at the
+thread count that `flow/config.mk` pins, and by a sign-off run with
+`--release` on the same build (record `runs/r16_x06_release_1_2.rst`):
 
-The final layout holds 5,226 hold buffers, against 9,317 in r12: 4,437 on D
-pins fed from input ports (5,497), 400 on scan links (3,447) and 291 on SRAM
-inputs (308), 381.0 um2 and 4.9 uW of leakage at SS (679.2 um2, 8.8 uW). The
-cell area fell from 13,703.9 to 13,481.2 um2. The aims of at most 4,658 hold
-buffers and of less power than r12's 116.3 mW at TT are not met: the power
-is 118.5 mW, all of the 2.2 mW rise in the clock, whose port branches add
-239 buffers. A port register needs about 38 ps of data delay at FF when it is
-clocked at the mean, and the port skew limit (47.2 ps at SS) bounds how early
-it may be clocked; since a tree level gains about half as much at FF as at
-SS, the port D pins keep 3.3 buffers each. Four attempts at the tree gave
-5,683, 5,055, 4,979 and 4,756 buffers there; the last left 1.1 ps to the
-register spread limit and was not taken (record of r14). The port skew is
-46.1 ps at SS, 1.1 ps inside its limit.
+- run r16, `make signoff`, 14 threads, 2 h 05 min, peak 42.1 GB: `SIGNOFF
+  PASS omsk_kvg: 28 passed; not applicable: lock, frozen, antenna, levels,
+  faults, record`, `own checks: status 0`; `--release`: `SIGNOFF PASS
+  omsk_kvg: 30 passed; not applicable: frozen, antenna, levels, faults`,
+  `release: true`. The lock was not applicable in the first run only because
+  the clone had no specification folder beside it; the `--release` run
+  compared it and passed it.
+- run x06, `make signoff-x32`, 12 threads, 3 h 54 min of which about 1 h 38 min
+  paused while r16 routed, peak 45.1 GB: `SIGNOFF PASS omsk_kvg_x32: 29
+  passed; not applicable: frozen, antenna, levels, faults, record`, `own
+  checks: status 0`; `--release`: `SIGNOFF PASS omsk_kvg_x32: 30 passed; not
+  applicable: frozen, antenna, levels, faults`, `release: true`.
 
-Runs r12 and r13 made release 1.0 (below); r10 and r11 are in their records.
-The 32-lane derivative `omsk_kvg_x32` has reached its third full pass, which
-passed every check of the layout, and is not yet signed off by a release run
-(section Derivative omsk_kvg_x32).
+Both runs rebuilt the committed views byte for byte (`rebuilt` 4 of 4) and
+built the databases of r15 and x05 again (equal SHA-1 up to the global route,
+the last that those runs kept) and read every sign-off figure of theirs.
+The flow of both macros builds the clock tree by one rule: the leaf branches
+move to the centre of their leaves with their dummy loads, the tree is
+legalized before it is measured, late long branches take `BUFx16f`, and the
+port registers lead the mean by 26 ps with a floor of 34 ps (records
+`runs/x04_clock_tree_rule.rst` and `runs/x05_port_reference_at_global_route.rst`).
+Against release 1.1 (r14) the 16-lane macro has a register spread of 68.6 ps
+on the tree (80.6), a port skew of 31.7 ps (46.1), 4,666 hold buffers (5,226),
+setup +24.6 ps at SS (+14.1) and 117.5 mW (118.5). Two aims set for release 1.1
+stay unmet: at most 4,658 hold buffers (4,666) and less power than r12's
+116.3 mW at TT (117.5 mW, of which 17.4 mW in the clock).
 
-Since commit 2a7bdd3 the tree stage has a new rule for both macros (record
-`runs/x04_clock_tree_rule.rst`): the leaf branches move to the centre of
-their leaves with their dummy loads, the tree is legalized before it is
-measured, late long branches take `BUFx16f`, and the port registers lead the
-mean by 26 ps with a floor of 34 ps (d0e4b99). It moves the 16-lane
-databases, so main's 16-lane flow no longer rebuilds release 1.1. On r14's
-stitched database it gives a register spread of 68.6 ps at SS on the tree
-(r14: 80.6 ps), 4,165 hold buffers at the tree (r14: 4,979) and port
-registers from 34.3 ps ahead to 6.3 ps behind the mean on the stage's
-estimate (`make cts` at 4 threads, record of x04). Run r15 took the 16-lane
-macro through the new rule and the port reference fix of bf404dd (`make grt`,
-then `make signoff` in the same clone, 14 threads): `SIGNOFF FAIL omsk_kvg
-(not signed off): 27 passed; failed: rebuilt`, only because the committed
-Liberty views were r14's, with every own check passing; setup +24.6 ps at SS,
-hold +2.0 ps at FF, port skew 31.7 ps, spread 68.6 ps on the tree and 65.8 ps
-at SS on the final layout, 4,666 hold buffers, 117.5 mW (record
-`runs/r15_tree_rule_at_16_lanes.rst`). `handoff/` now holds r15's views. The
-16-lane macro stays signed off only as release 1.1 (commit 0f62e10, r14's
-views) until one `make signoff` on a clean clone of a commit holding r15's
-views, and `--release` on its build, pass; they have not run yet.
+Releases 1.1 (commit 0f62e10, run r14) and 1.0 (commit b1485f2, runs r12 and
+r13) stay listed below; r10 and r11 are in their records.
 
 | target (specification) | measured | source |
 |---|---|---|
-| core clock 943 ps at SS, setup and hold in both modes at every corner | setup +14.1 ps at SS (+136.7 TT, +200.6 FF); hold +3.0 ps at FF on an SRAM write-data input, +5.7 at SS, +6.9 at TT; shift setup +4,508.6 ps | sign-off run of r14 |
-| routing on M2 to M7, DRC and LVS | detailed route clean after 5 iterations, ECO route after 3; routing, drc and lvs pass | run r14, sign-off run |
-| slew, capacitance and fanout | 0 pins over; worst slew 282.2 ps at SS (limit 320), capacitance 12.3 fF at FF (limit 23.0); every pass-through pin at most 224.6 ps (aim 256) | sign-off run of r14, `make pass-slew-report` |
-| static IR drop within 3% | VDD 0.58%, VSS 0.53% at 118.5 mW (TT, workload) | sign-off run of r14 |
-| sustained 4,096 tokens within 4096 x 128/LANES + 1,800 = 34,568 cycles | 32,833 cycles (overhead 65) | bench `workload`, sign-off goal |
+| core clock 943 ps at SS, setup and hold in both modes at every corner | setup +24.6 ps at SS (+149.8 TT, +212.9 FF); hold +2.0 ps at FF, +5.2 at SS, +6.3 at TT; shift setup +4,530.7 ps | sign-off run of r16 |
+| routing on M2 to M7, DRC and LVS | detailed route clean after 5 iterations, ECO route after 4; routing, drc and lvs pass | run r16, sign-off run |
+| slew, capacitance and fanout | 0 pins over; worst slew 280.0 ps at SS (limit 320), capacitance 12.3 fF at FF (limit 23.0); every pass-through pin at most 224.6 ps (aim 256) in r14, not measured since | sign-off run of r16; `make pass-slew-report` on r14 |
+| static IR drop within 3% | VDD 0.66%, VSS 0.54% at 117.5 mW (TT, workload), 17.4 mW of it in the clock | sign-off run of r16 |
+| sustained 4,096 tokens within 4096 x 128/LANES + 1,800 = 34,568 cycles | 32,833 cycles (overhead 65) | bench `workload`, sign-off goal, run r16 |
 | the same at the memory-latency bound | 32,871 cycles at L = 850 | bench `bound` |
-| the same with beats interleaved over 8 IDs | 32,873 cycles | bench `interleave` |
+| the same with beats interleaved over 8 IDs | 32,873 cycles; over the default order and 16 seeds at most 33,009 (overhead 241, spread 136) | bench `interleave`, run r16; seeds: record b03 |
 | the same with runs of one bank half over 16 outstanding bursts (review case C5) | 33,489 cycles | bench `skew` |
 | latency at most 20 cycles from the last K read | 18 cycles for every one of 4,096 tokens | `make check-latency` on the workload run |
 | one token every max(4, 128/LANES) cycles | 8 cycles at 16 lanes | bench `workload` output-gap check |
-| about 50,000 cells | not met: 87,699 at synthesis, 96,021 routed without fill and taps (99,881 in r12). The 50,000 is an estimate. Most of the count is flip-flop storage that the function needs (AXI holding queues, query buffers, output skid, descriptors and the 2 x 560 pass-through stages), and nothing is padded or cut to move it | run r14 |
-| outline 1.6:1 at 48% (die area at most 49,250 um2) | 280.37 x 175.50 um (49,205 um2), 48.0% | run r14, `make check-utilization`, sign-off goal |
-| SLVT at most 35% of cells | 11.0% of the routed cells | run r14, `make check-vt` |
-| eight scan chains within 5% | 2,008 to 2,009 flops; every chain shifted in simulation of the stitched netlist and, in the tree stage's order, of the final netlist | run r14, `make check-scan`, `make check-scan-final` |
-| clock skew and insertion | core_clk registers 353.8 to 434.4 ps at SS on the tree, a spread of 80.6 ps against our limit of 94 ps; on the extracted layout 318.5 to 401.0 ps (82.5 ps) at SS and 56.4 ps at FF; port skew 46.1 ps at SS (limit 47.2), the port registers being clocked ahead of the mean | run r14, `make check-clock`, `make check-clock-final`, sign-off clocks |
-| crossbar nets | 3,104 nets, 169,545 um, no overflow | run r14, `make check-crossbar` |
-| bench, coverage, mutants, gate-level simulation | 11 of 11 runs pass; lines 98.9%, branches 98.5%; mutants 29 of 30 and 18 of 20; gatesim 22 of 22 | sign-off run of r14 |
+| about 50,000 cells | not met: 87,699 at synthesis, 95,384 routed without fill and taps (96,021 in r14, 99,881 in r12), 4,666 of them hold buffers. The 50,000 is an estimate. Most of the count is flip-flop storage that the function needs (AXI holding queues, query buffers, output skid, descriptors and the 2 x 560 pass-through stages), and nothing is padded or cut to move it | run r16 |
+| outline 1.6:1 at 48% (die area at most 49,250 um2) | 280.37 x 175.50 um (49,205 um2), 48.0% | run r16, `make check-utilization`, sign-off goal |
+| SLVT at most 35% of cells | 11.1% of the routed cells | run r16, `make check-vt` |
+| eight scan chains within 5% | 2,008 to 2,009 flops; every chain shifted in simulation of the stitched netlist and, in the tree stage's order, of the final netlist | run r16, `make check-scan`, `make check-scan-final` |
+| clock skew and insertion | core_clk registers 352.0 to 420.6 ps at SS on the tree, a spread of 68.6 ps against our limit of 94 ps; on the extracted layout 317.3 to 383.1 ps (65.8 ps) at SS and 58.4 ps at FF; port skew 31.7 ps at SS (limit 47.15), the port registers being clocked ahead of the mean | run r16, `make check-clock`, `make check-clock-final`, sign-off clocks |
+| crossbar nets | 3,104 nets, 168,708 um, no overflow | run r16, `make check-crossbar` |
+| bench, coverage, mutants, gate-level simulation | 11 of 11 runs pass; lines 98.9%, branches 98.5%; mutants 29 of 30 and 18 of 20; gatesim 22 of 22 | sign-off run of r16 |
 
 r09's misses were fixed in r10 at their causes. Hold at FF had failed by
 2.9 ps on SRAM write-data inputs after routing: the SRAM clock pins now hang
@@ -117,7 +99,7 @@ The reasons are in `runs/b01_bench_and_mutants.rst`.
 ## Derivative omsk_kvg_x32
 
 `omsk_kvg_x32` is the same RTL built at 32 lanes, a token every 4 cycles, as
-a macro of its own beside release 1.1, which stays the released macro. Any
+a macro of its own beside the 16-lane one; both are released in 1.2. Any
 target takes `LANES=32`: it reads `designs/omsk_kvg_x32.json` and
 `signoff/omsk_kvg_x32.toml` and builds in `build/x32`. The macro keeps the
 name `omsk_kvg` in every view, and its views are in `handoff/omsk_kvg_x32`.
@@ -126,46 +108,77 @@ Its RTL is frozen at commit f640eef, the last commit that changed the RTL.
 No full pass has called for an RTL change. Later RTL changes need a reason
 from a report, a review or a failing test.
 
-It is not yet signed off by a release run. Its third full pass (run x05,
-`make signoff-x32` on a fresh clone of bf404dd, 12 threads, 3 h 07 min, peak
-45.6 GB) ended `SIGNOFF FAIL omsk_kvg_x32 (not signed off): 26 passed;
-failed: slack, rebuilt`, with every own check passing. Both failures are of
-the committed files, not of the layout: `slack` passed every setup, hold and
-output item and failed only on the pending row for hold, which had nothing
-left under it and is removed, and `rebuilt` on the Liberty views, which are
-now x05's. x04 had missed hold from input ports by 12.9 ps at FF because the
-global route, the ECO and the final report read the SDC before their
-parasitics, and so counted the port budgets from another register than
-sign-off chooses; since bf404dd they read it after them, the global route
-repairs those paths before the detailed route, and x05 met hold by 2.4 ps at
-FF (record `runs/x05_port_reference_at_global_route.rst`). A `make
-signoff-x32` on a clean clone of a commit holding x05's views, and
-`--release` on its build, have not run yet. The first pass (x02) and its
+It is signed off in release 1.2 by run x06: `make signoff-x32` on a fresh
+clone of 90dfcaf, 12 threads, one invocation, ended `SIGNOFF PASS
+omsk_kvg_x32: 29 passed; not applicable: frozen, antenna, levels, faults,
+record` with every own check passing, and repeated x05 (the same databases up
+to the global route, the same sign-off figures)
+(record `runs/r16_x06_release_1_2.rst`). x05, the third full pass on bf404dd,
+built the committed views; x04 had missed hold from input ports by 12.9 ps at
+FF because the global route, the ECO and the final report read the SDC before
+their parasitics, and so counted the port budgets from another register than
+sign-off chooses; since bf404dd they read it after them (record
+`runs/x05_port_reference_at_global_route.rst`). The first pass (x02) and its
 repeat (x03) missed the clock limits, which the tree rule of x04 meets.
 
 | target (specification) | measured at 32 lanes | source |
 |---|---|---|
-| setup and hold at SS and FF | setup +0.094 ps at SS (+144.1 TT, +206.2 FF), inside the dot product's adder tree; hold +2.4 ps at FF, +4.7 at SS, +6.7 at TT, both modes | sign-off run of x05 |
-| port skew at most 47.15 ps | 46.6 ps at SS | sign-off run of x05 |
-| routing, DRC, LVS | no overflow, 0 router violations, drc and lvs pass | run x05 |
-| static IR drop within 3% | VDD 0.71%, VSS 0.65% at 123.3 mW (TT, workload) | sign-off run of x05 |
+| setup and hold at SS and FF | setup +0.094 ps at SS (+144.1 TT, +206.2 FF), inside the dot product's adder tree; hold +2.4 ps at FF, +4.7 at SS, +6.7 at TT, both modes | sign-off run of x06 |
+| port skew at most 47.15 ps | 46.6 ps at SS | sign-off run of x06 |
+| routing, DRC, LVS | no overflow, 0 router violations, drc and lvs pass | run x06 |
+| static IR drop within 3% | VDD 0.71%, VSS 0.65% at 123.3 mW (TT, workload), 18.5 mW of it in the clock | sign-off run of x06 |
 | 4,096 tokens within 4,096 x 4 + 1,800 = 18,184 cycles | 16,644 cycles (overhead 260), 16,548 at the bound of 400 cycles | bench `workload`, `bound` |
 | the same with beats interleaved over 8 IDs (recorded) | 17,024 cycles (overhead 640); over seeds 1 to 16 at most 640, over 1 to 256 at most 792 | bench `interleave`, record b03 |
 | latency at most 20 cycles | 20 cycles for every one of 4,096 tokens, no margin | `make check-latency LANES=32` |
-| bench, coverage, mutants | 11 of 11 runs at 32 lanes; lines 98.9%, branches 98.6%; mutants 30 of 30 and 18 of 20 | sign-off runs of x04 and x05, record b02 |
-| SLVT at most 35% | 19.5% at synthesis, 12.5% routed | runs x01, x05, `make check-vt` |
-| cells (estimate) | 99,054 at synthesis, 107,354 routed without fill and taps (5,806 of them hold buffers) | runs x01, x05 |
-| outline 1.6:1 at 48% (die area at most 52,450 um2) | 289.33 x 181.17 um (52,418 um2), 48.0% of the synthesized cells and macros | runs x01, x05, `make check-utilization`, sign-off goal |
-| clock spread, our limit 94 ps | 89.5 ps on the tree, 89.6 ps at SS and 72.2 ps at FF on the final layout; latest register 447.3 ps on the tree (our 471) | run x05, `make check-clock`, `check-clock-final` |
-| crossbar nets | 3,104 nets, 57.1 um a net on average, no overflow | run x05, `make check-crossbar` |
+| bench, coverage, mutants | 11 of 11 runs at 32 lanes; lines 98.9%, branches 98.6%; mutants 30 of 30 and 18 of 20 | sign-off runs of x04, x05 and x06, record b02 |
+| SLVT at most 35% | 19.5% at synthesis, 12.5% routed | runs x01, x06, `make check-vt` |
+| cells (estimate) | 99,054 at synthesis, 107,354 routed without fill and taps (5,806 of them hold buffers) | runs x01, x06 |
+| outline 1.6:1 at 48% (die area at most 52,450 um2) | 289.33 x 181.17 um (52,418 um2), 48.0% of the synthesized cells and macros | runs x01, x06, `make check-utilization`, sign-off goal |
+| clock spread, our limit 94 ps | 89.5 ps on the tree, 89.6 ps at SS and 72.2 ps at FF on the final layout; latest register 447.3 ps on the tree (our 471) | run x06, `make check-clock`, `check-clock-final` |
+| crossbar nets | 3,104 nets, 177,183 um, no overflow | run x06, `make check-crossbar` |
 
-Open: the release run (a clean clone of the commit that holds x05's views);
-thin margins, with their causes in the record of x05: setup +0.094 ps at SS
+Open: thin margins, with their causes in the records of x05 and of the
+release runs: setup +0.094 ps at SS
 and port skew 0.55 ps inside its limit; the
 latency at its limit; the two surviving mutants at 32 lanes (the query-buffer
 write enable and the V tile address update, as at 16 lanes). The interleaved
 rate was measured over 256 random orders at both lane counts (record b03),
 which proves no order that was not run.
+
+## Release 1.2
+
+Release 1.2 is commit 90dfcaf. It releases two macros, each with its views
+and its targets table above: `omsk_kvg` (16 lanes, views in `handoff/`, run
+r16) and `omsk_kvg_x32` (32 lanes, views in `handoff/omsk_kvg_x32`, run x06).
+Its flow is that of commit bf404dd; its views are those of runs r15 and x05,
+which r16 and x06 rebuilt byte for byte; nothing is pending.
+
+- `make signoff` on a fresh clone of 90dfcaf with an empty build folder, one
+  invocation at 14 threads (run r16), 2 h 05 min 27 s, peak 42.1 GB: `SIGNOFF
+  PASS omsk_kvg: 28 passed; not applicable: lock, frozen, antenna, levels,
+  faults, record` and `own checks: status 0, sign-off run: status 0`.
+- `signoff run signoff/omsk_kvg.toml --release --out
+  build/signoff/omsk_kvg_release` on r16's build: `SIGNOFF PASS omsk_kvg: 30
+  passed; not applicable: frozen, antenna, levels, faults`, `release: true`
+  (lock 3 of 3, rebuilt 4 of 4, slack 42 of 42, record 23 of 23), 25 min.
+- `make signoff-x32` on a second fresh clone of 90dfcaf with an empty build
+  folder, one invocation at 12 threads (run x06), 3 h 54 min 14 s of which
+  about 1 h 38 min paused by `SIGSTOP` while r16 routed, peak 45.1 GB:
+  `SIGNOFF PASS omsk_kvg_x32: 29 passed; not applicable: frozen, antenna,
+  levels, faults, record` and `own checks: status 0, sign-off run: status 0`.
+- `signoff run signoff/omsk_kvg_x32.toml --release --out
+  build/signoff/omsk_kvg_x32_release` on x06's build: `SIGNOFF PASS
+  omsk_kvg_x32: 30 passed; not applicable: frozen, antenna, levels, faults`,
+  `release: true` (lock 3 of 3, rebuilt 4 of 4, slack 42 of 42, clocks 16 of
+  16, record 25 of 25), 25 min.
+
+The release changes no port, pin, budget or RTL of release 1.1. The 16-lane
+Liberty views differ from 1.1's: the tree is shorter (latest insertion
+363.8 ps at SS in the model against 378.4) and the least input margin of
+`check-handoff` rose from 73.2 to 90.2 ps (`out_ready`), while the least
+output margin fell from 63.4 to 58.6 ps (`axi_arid[4]`). The scan chains
+keep their lengths; their order is the tree stage's (`4_1_scan_chains.txt`),
+which the tester's patterns must follow.
 
 ## Release 1.1
 
@@ -262,7 +275,7 @@ holds them as empty cells for the chip's merge to fill.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
-| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r15 (release 1.1's, from r14, are at 0f62e10); `handoff/omsk_kvg_x32/` the derivative's, from run x05 |
+| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r15 and rebuilt byte for byte by r16, release 1.2 (release 1.1's, from r14, are at 0f62e10); `handoff/omsk_kvg_x32/` the derivative's, from run x05, rebuilt by x06 |
 
 ## Tools
 
@@ -288,6 +301,12 @@ scan targets (also on a deliberately wrong settings file) and `signoff run
 side by side as well. Every part has its own log in `build/ci` and a pinned
 share of the 15 cores (tests 2, each sign-off bench part 3, each flow part 4,
 each early run 2). CI (`.ci/run`) installs what these use and calls it. On a
+clean clone of the release commit 90dfcaf (release 1.2), with nothing else
+running on the machine, it took 15 minutes 53 seconds (953 s; the parts side
+by side 951 s): at 16 lanes placement 676 s, the early run 153 s, the
+physical check 10 s and the goals 43 s, with the bench part 211 s beside it;
+at 32 lanes placement 785 s, the early run 166 s, the physical check 12 s and
+the goals 44 s, with the bench part 224 s; the tests 73 s. On a
 clean clone of commit 3981d97, with nothing else running on the machine, it
 took 16 minutes 16 seconds (977 s; the parts side by side 974 s). At 16 lanes:
 placement 665 s, then the early run 162 s, the physical check 10 s and the
