@@ -26,7 +26,8 @@ The D and X rows come from two reviews of the plan for the 32-lane derivative
        for one cycle let about five tokens overwrite one output register.
      - high
      - p, c and flags wait in an eight-entry FIFO. The V read waits for output
-       credit and the K reader stops eight tokens ahead of the V reader.
+       credit, and the K reader stops while eight tokens and end records lie
+       between it and the output register, one FIFO entry each.
      - bench run ``backpressure``
    * - R2
      - A slot was freed at its last V read while its burst was still arriving,
@@ -133,9 +134,9 @@ The D and X rows come from two reviews of the plan for the 32-lane derivative
        performed, and a back-to-back access could complete on the old
        acknowledge.
      - medium
-     - While the APB side sees the core in reset, accesses complete with
-       PSLVERR and raise no request. A request is raised only after the last
-       acknowledge was seen low.
+     - An access that finds ``core_rst_n`` low at the ``apb_clk`` edge that
+       starts its setup phase completes with PSLVERR and raises no request. A
+       request is raised only after the last acknowledge was seen low.
      - bench run ``resets``
    * - P1
      - The plan's two-beat output skid cannot meet a four-beat credit, so V
@@ -370,8 +371,9 @@ table.
        estimated about 0.8 beats a cycle, about 20,500 cycles for 4,096 tokens
        against 18,184. The draft limits bounded only the workload run.
      - high
-     - As R5, the sustained figure is held for bursts returned whole in any
-       order. The limits record the interleaved overhead of the bench's one
+     - As R5, the sustained figure is held for the memory of the router
+       contract (integration notes), which returns each burst whole. The
+       limits record the interleaved overhead of the bench's one
        ``interleave`` run, in its default order, in every run. That run at 32
        lanes took 17,024 cycles (overhead 640) against 18,184, so the queues
        were left as they are (X1). Over the default order and seeds 1 to 16
@@ -431,9 +433,11 @@ table.
        output. Under the first, a long ``out_ready`` hold with a 12-beat skid
        needs 11 entries of the 8-entry p and c FIFO.
      - low
-     - The RTL counts K reads against tokens that leave the output, so the
-       FIFO never holds more than eight tokens. The specification states that
-       rule alone, and ``kvg_out`` asserts that the FIFO never overflows.
+     - The RTL counts the K reader's tokens and end records against the
+       entries that leave for the output register, one entry of the p and c
+       FIFO each, so the FIFO never holds more than eight. The specification
+       states that rule alone, and ``kvg_out`` asserts that the FIFO never
+       overflows.
      - bench runs ``backpressure``, ``resets``, ``contexts``, ``interleave``
        and ``skew`` at 32 lanes, with the RTL's assertions
 

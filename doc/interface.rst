@@ -145,8 +145,12 @@ Framing rules:
   expected drops the open command, sets ``ERROR.FRAMING`` and starts a new
   command with this beat as its beat 0.
 * ``cmd_ready`` is low while both query buffers are taken, and during a core
-  reset. A buffer is taken from the acceptance of a command until the last K
-  quarter of its job's last token has entered the lanes.
+  reset. A buffer is taken from the acceptance of a command until its job's
+  end record has passed the K reader (specification, Readers and output
+  credit), also for a job with ``LEN = 0``. ``cmd_ready`` falls one cycle
+  after the acceptance that takes the second buffer, so the edge after that
+  acceptance can still take one beat, which the intake holds until a buffer
+  is free.
 
 AXI read format
 ---------------
@@ -164,16 +168,18 @@ Beat 2t holds its elements 0 to 63 and beat 2t+1 its elements 64 to 127.
 Element e of a beat holding elements 64h to 64h+63 is at
 ``axi_rdata[8(e-64h)+7 : 8(e-64h)]``.
 
-The ID is ``{generation, kv, slot[2:0]}`` with kv 0 for K and 1 for V. Beats
-of one ID must arrive in order. Beats of different IDs may arrive in any order
-and may interleave. ``axi_rlast`` is compared with the beat count and a
+The ID is ``{generation, kv, slot[2:0]}`` with kv 0 for K and 1 for V. A
+tile's generation bit toggles at each of its ARs, and the first AR of each
+tile after a core reset carries generation 0. Beats of one ID must arrive in
+order. Beats of different IDs may arrive in any order and may interleave. ``axi_rlast`` is compared with the beat count and a
 mismatch sets ``ERROR.RLAST``; the 32nd beat of an ID ends its burst in any
 case.
 
 Outcomes at the AXI port:
 
 * A beat whose ID has no burst outstanding is taken and dropped, and sets
-  ``ERROR.UNEXPECTED_ID``. It changes no stored data.
+  ``ERROR.UNEXPECTED_ID`` alone, whatever its ``axi_rresp`` and
+  ``axi_rlast``. It changes no stored data.
 * A beat with ``axi_rresp`` other than 0 is stored as delivered. Its job
   completes with the data as received, its end beat has ``out_error = 1`` and
   ``ERROR.AXI_RESP`` is set.
@@ -200,6 +206,9 @@ bits          end-beat field
 other         0
 ============= =========================================================================
 
+The end beat leaves only after every beat of the job's bursts has been taken,
+so ``out_error`` reports an error response on any of them.
+
 Jobs leave in the order their commands were accepted.
 
 Registers
@@ -214,9 +223,9 @@ effect.
 address          name           access  fields
 ================ ============== ======= ==========================================================
 0x000            ``ID``         RO      0x4B564701
-0x004            ``STATUS``     RO      [0] BUSY, a job is queued or running; [1] FULL, both query buffers are taken
+0x004            ``STATUS``     RO      [0] BUSY, set from the acceptance of a command until its end beat is taken; [1] FULL, both query buffers are taken
 0x008            ``ERROR``      RW1C    [0] AXI_RESP, [1] UNEXPECTED_ID, [2] RLAST, [3] FRAMING
-0x00C            ``JOBS``       RO      [15:0] end beats sent since reset, wraps
+0x00C            ``JOBS``       RO      [15:0] end beats taken since reset, wraps
 0x010            ``K_BASE_LO``  RW      [31:11] K base address bits 31 to 11
 0x014            ``K_BASE_HI``  RW      [7:0] K base address bits 39 to 32
 0x018            ``V_BASE_LO``  RW      [31:11] V base address bits 31 to 11
@@ -230,9 +239,10 @@ address          name           access  fields
 0x800 + 4i       ``BT[i]``      RW      [31:0] page number of block-table entry i, 0 to 511
 ================ ============== ======= ==========================================================
 
-An access to any other address completes with ``apb_pslverr = 1``, returns 0
-and changes nothing. A write to a read-only register is ignored and completes
-without error.
+An event in the cycle of a clearing write to ``ERROR`` sets its bit. An access
+to any other address completes with ``apb_pslverr = 1``, returns 0 and changes
+nothing. A write to a read-only register is ignored and completes without
+error.
 
 Block b of sequence s uses block-table entry ``(BASE[s] + b) mod 512``, so a
 context may wrap the end of the table. Entry i is stored in block-table macro
@@ -260,8 +270,11 @@ AXI write against bank reads
    writer, the K reader and the V reader in every cycle.
 
 Core reset against an APB access
-   An access that starts while the APB side sees the core in reset completes
-   with ``apb_pslverr = 1`` and sends no request. An access whose request was
+   An access completes with ``apb_pslverr = 1`` and sends no request when
+   ``core_rst_n`` is low at the ``apb_clk`` edge that starts its setup phase,
+   and is performed when ``core_rst_n`` stays high from that edge to its end.
+   An access in the first four ``apb_clk`` cycles after an APB reset follows
+   ``core_rst_n`` as it stands at the end of them. An access whose request was
    sent but not acknowledged when the APB side sees the core reset completes
    with ``apb_pslverr = 1``. Such a write may have landed before the reset.
    Registers are reset, so it has no lasting effect, except that a block-table

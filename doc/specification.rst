@@ -99,8 +99,8 @@ The score is ``s = RNE32(sum * factor)``, the IEEE-754 binary32 product rounded
 to nearest even, with these rules:
 
 * A subnormal factor is taken as zero of the same sign.
-* A product whose rounded magnitude is below ``2^-126`` is flushed to zero
-  with the sign of the product.
+* The product is rounded to 24 bits with an unbounded exponent and flushed to
+  zero with its sign when that magnitude is below ``2^-126``.
 * A NaN or infinite factor, a NaN sum, and a product that overflows give a NaN
   or infinite score.
 
@@ -239,7 +239,8 @@ Tiles and IDs
 
 The AXI ID is ``{generation, kv, slot[2:0]}``, which uses all 32 IDs. Each of
 the 16 tiles (K and V of eight slots) is allocated and released on its own, and
-its generation bit toggles at each allocation. A per-ID beat counter gives the
+its generation bit toggles at each allocation. The first AR of each tile
+after a core reset carries generation 0. A per-ID beat counter gives the
 token and half of each beat, because beats of one ID arrive in order.
 
 * Slots are used as a ring. Block j of the stream of blocks (over all jobs)
@@ -254,10 +255,14 @@ token and half of each beat, because beats of one ID arrive in order.
 Readers and output credit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The K read of a token is issued when both its K and its V beats are in the
-  banks and fewer than eight tokens lie between the K and V readers. Waiting
-  for V keeps the K reader from running ahead of data the output will need,
-  which would stretch the latency.
+* The K read of a token is issued when its K and V beats are in the banks and
+  fewer than eight tokens and end records lie between the K reader and the
+  output register, one entry of the p and c FIFO each. Waiting for V keeps the
+  K reader from running ahead of data the output will need, which would
+  stretch the latency.
+* A job's end record, which becomes its end beat, follows its last token
+  through the K reader under the same limit, in job order, and alone for a job
+  with ``LEN = 0``.
 * The V read of a token is issued a fixed number of token periods after its K
   read, so that V and p meet in the output register, but only when the output
   has credit for four beats in its skid (8 beats at 16 lanes, 12 at 32).
@@ -292,7 +297,8 @@ The models settled these rules, which the RTL follows:
 * The K reader checks that the K and V tiles of its slot carry the generation
   that it expects from its own wraps of the slot ring. A busy flag alone would
   let it read an earlier block's V data.
-* Each tile's generation bit resets to 0 and toggles at each AR of that tile.
+* Each tile's generation bit toggles at each AR of that tile, and its first
+  AR after a core reset carries 0.
 * The holding queues need at least 3 beats each for whole bursts at one beat a
   cycle. They have 4, because the RTL's input register counts toward full.
 * With credit for four beats taken at the V read, and the bank data one cycle
@@ -328,8 +334,10 @@ with a spread of 136 cycles (run b03, see Interleaved return).
 
 Short jobs. A job's first tiles arrive one memory latency after its first AR.
 The next command's query is loaded while a job runs and its walk starts as soon
-as a tile is free, so back-to-back jobs overlap their memory latency with the
-previous job's tokens when the previous job is longer than about L / T tokens.
+as a tile is free and fewer than four jobs lie between the start of their walk
+and the V reader's end record, so back-to-back jobs overlap their memory
+latency with the previous job's tokens when the previous job is longer than
+about L / T tokens.
 Shorter jobs run at about ``(L + 40) / N`` cycles per token for N tokens. The
 bench's ``short`` run, 200 back-to-back 16-token jobs, measures 12.3 cycles a
 token at 16 lanes.
@@ -402,8 +410,14 @@ the acknowledge. A new request is raised only after the acknowledge of the
 previous one has been seen low. The core in reset also synchronizes to the APB
 side.
 
-* An access that starts while the APB side sees the core in reset completes
-  with PSLVERR and raises no request.
+* An access completes with PSLVERR and raises no request when ``core_rst_n``
+  is low at the ``apb_clk`` edge that starts its setup phase, and is performed
+  when ``core_rst_n`` stays high from that edge to its end. The APB side
+  decides when it first samples the access phase, from ``core_rst_n`` through
+  its two-flop synchronizer. An access in the first four ``apb_clk`` cycles
+  after an APB reset follows ``core_rst_n`` as it stands at the end of them,
+  since both synchronizers come out of that reset at 1 and the first request
+  waits for the acknowledge synchronizer.
 * An access whose acknowledge has not arrived when the APB side sees the core
   reset completes with PSLVERR.
 * The core side ignores a request level that was already high when its reset
@@ -868,9 +882,9 @@ is only partly hidden behind the previous job (see Throughput).
 Interleaved return
 ~~~~~~~~~~~~~~~~~~
 
-The sustained figure is held for bursts returned whole in any order, a
-condition of the router contract. The ``interleave`` run interleaves the beats
-of up to 8 bursts at random (L = 200), and ``+seed=N`` starts the testbench's
+The sustained figure holds for the memory of the router contract (integration
+notes), which returns each burst whole. The ``interleave`` run interleaves the
+beats of up to 8 bursts at random (L = 200), and ``+seed=N`` starts the testbench's
 generator elsewhere, which gives another order. In its default order the run
 took 17,024 cycles at 32 lanes, an overhead of 640 cycles against 260 for
 whole bursts, and ``axi_rready`` was low for 400 offered beats. At 16 lanes it
