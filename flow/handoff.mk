@@ -71,12 +71,16 @@ $(HANDOFF_STEM).lef: $(HANDOFF_STAMP) $(STAGE_SCRIPTS)/handoff_lef.tcl
 	  > $(LOG_DIR)/handoff_lef.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_lef.log; rm -f $@; exit 1; }
 
 # CONSTRAINTS
-# Written by OpenSTA from the project's SDC, read with the clock tree built, so every
-# object is resolved and the file needs none of the procedures that the SDC sources.
+# Written by OpenSTA from the project's SDC, read with the clock tree built and after the
+# final SPEF at both corners, so every object is resolved, every port delay counts from the
+# reference register that sign-off chooses, and the file needs none of the procedures that
+# the SDC sources.
 $(HANDOFF_STEM)_%.sdc: $(HANDOFF_STAMP) $(SDC_FILE) $(STAGE_SCRIPTS)/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	SIGNOFF_MODE=$* HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$@ $(HANDOFF_OPENROAD) $(STAGE_SCRIPTS)/handoff_sdc.tcl \
+	SIGNOFF_MODE=$* HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$@ \
+	  $(HANDOFF_OPENROAD) $(STAGE_SCRIPTS)/handoff_sdc.tcl \
 	  > $(LOG_DIR)/handoff_sdc_$*.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_sdc_$*.log; rm -f $@; exit 1; }
+	@grep '^NOTE' $(LOG_DIR)/handoff_sdc_$*.log
 
 # TIMING MODELS
 # write_timing_model counts the input ports' driving cell into every arc, the clock ports'

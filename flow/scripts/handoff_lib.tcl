@@ -9,17 +9,23 @@ foreach file $::env(HANDOFF_LIB_FILES) {
 
 set ::clock_tree_built 1
 read_db $::env(HANDOFF_ODB)
-read_constraints
 source $::env(RC_FILE)
 
 # PARASITICS
-if {[file exists $::env(HANDOFF_SPEF)]} {
-  read_spef $::env(HANDOFF_SPEF)
-  puts "NOTE parasitics: $::env(HANDOFF_SPEF)"
-} else {
+# The SDC is read after the final SPEF, and the SPEF again after it, as in the final
+# stage (flow/scripts/final.tcl), so that the SDC finds the clock arrivals of the
+# extracted layout when it is read.
+proc read_parasitics {} {
+  if {[file exists $::env(HANDOFF_SPEF)]} {
+    read_spef $::env(HANDOFF_SPEF)
+    return "NOTE parasitics: $::env(HANDOFF_SPEF)"
+  }
   estimate_parasitics -placement
-  puts "NOTE parasitics: estimated from placement, no SPEF at $::env(HANDOFF_SPEF)"
+  return "NOTE parasitics: estimated from placement, no SPEF at $::env(HANDOFF_SPEF)"
 }
+puts [read_parasitics]
+read_constraints
+puts [read_parasitics]
 
 # MODEL
 write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(DESIGN_NAME) $::env(HANDOFF_LIB)
