@@ -593,11 +593,11 @@ front of these registers. We clock them early instead.
 The reference is one register: the one nearest the mean arrival at every
 corner as the SDC finds it when it is read, kept as the ``-reference_pin`` of
 every port delay. It therefore depends on the parasitics loaded at that
-moment. The global route, the ECO and the final report read the SDC only
-after their parasitics (and the SPEF again after it), as sign-off reads it on
-the extracted layout. Read before them, as up to run x04, the reference stood
-about 17 ps later at FF than sign-off's, and x04 missed hold from input ports
-by 12.9 ps at sign-off; x05 met it by 2.4 ps (record of x05).
+moment. The global route, the ECO, the final report and the writers of the
+hand-off SDC and Liberty views read the SDC only after their parasitics (and
+the SPEF again after it), as sign-off reads it on the extracted layout; the
+SDC views load both corners for it. Read before them, the reference stood
+about 17 ps later at FF than sign-off's on x04's layout (record of x05).
 
 * The port registers are the flops whose D input is reached from ``axi_*``,
   ``cmd_*``, ``out_ready`` or ``pass_in`` through combinational cells only,
