@@ -596,8 +596,10 @@ every port delay. It therefore depends on the parasitics loaded at that
 moment. The global route, the ECO, the final report and the writers of the
 hand-off SDC and Liberty views read the SDC only after their parasitics (and
 the SPEF again after it), as sign-off reads it on the extracted layout; the
-SDC views load both corners for it. Read before them, the reference stood
-about 17 ps later at FF than sign-off's on x04's layout (record of x05).
+SDC views load both corners for it. Sign-off loads one corner a session and so
+takes the register nearest the mean at that corner alone. Read before the
+parasitics, the reference stood about 17 ps later at FF than sign-off's on
+x04's layout (record of x05).
 
 * The port registers are the flops whose D input is reached from ``axi_*``,
   ``cmd_*``, ``out_ready`` or ``pass_in`` through combinational cells only,

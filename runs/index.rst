@@ -59,6 +59,7 @@ r15   bf404dd    16      global rt.   +10.0     0.0        +5.0 FF    0         
 r15   bf404dd    16      detail rt.   +25.1     0.0        +0.8 FF    0          0      n/a           r15_tree_rule_at_16_lanes.rst
 r15   bf404dd    16      ECO          +24.6     0.0        +3.0 FF    0          0      13,415        r15_tree_rule_at_16_lanes.rst
 r16   90dfcaf    16      ECO          +24.6     0.0        +3.0 FF    0          0      13,415        r16_x06_release_1_2.rst
+r17   3d7dcaf    16      ECO          +24.6     0.0        +3.0 FF    0          0      13,415        r17_x07_handoff_sdc_reference.rst
 x01   f895056    32      synthesis    n/a       n/a        n/a        n/a        n/a    12,736        x01_derivative_synthesis_and_placement.rst
 x01   ddff41d    32      placement    +11.1     0.0        +11.9      n/a        n/a    14,898        x01_derivative_synthesis_and_placement.rst
 x02   fe17d35    32      placement    +11.1     0.0        +11.9      n/a        n/a    14,898        x02_derivative_first_full_pass.rst
@@ -76,6 +77,7 @@ x05   bf404dd    32      global rt.   +11.8     0.0        +5.0 FF    0         
 x05   bf404dd    32      detail rt.   +0.1      0.0        -8.1 FF    0          0      n/a           x05_port_reference_at_global_route.rst
 x05   bf404dd    32      ECO          +0.1      0.0        +2.9 FF    0          0      15,137        x05_port_reference_at_global_route.rst
 x06   90dfcaf    32      ECO          +0.1      0.0        +2.9 FF    0          0      15,137        r16_x06_release_1_2.rst
+x07   3d7dcaf    32      ECO          +0.1      0.0        +2.9 FF    0          0      15,137        r17_x07_handoff_sdc_reference.rst
 ===== ========== ======= ============ ========= ========== ========== ========== ====== ============= =========================
 
 Area is the standard-cell area without macros (11,938 um2 for the ten
@@ -98,7 +100,9 @@ are the flow's extraction after the ECO stage, and their areas the sign-off run'
 x04's hold at FF as -12.9 ps (see its record) and x05's as +2.4 ps. x05's tree is x04's (the
 same database), and its detailed-route row is the ECO stage's reading before its repair. r16 and x06,
 the release runs of 1.2, repeated r15 and x05 (the same databases up to the global route, the same ECO and sign-off
-figures), so only their last rows are given.
+figures), so only their last rows are given. r17 and x07 built the same databases again (equal SHA-1 from synthesis to the final database)
+and wrote the hand-off views with the SDC read after the final SPEF; their sign-off runs were
+``--release`` runs only.
 
 The crossbar report (``make check-crossbar``: global-route overflow and wire
 length of the nets on the staging banks' read, write and address pins and of

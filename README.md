@@ -45,6 +45,25 @@ setup +24.6 ps at SS (+14.1) and 117.5 mW (118.5). Two aims set for release 1.1
 stay unmet: at most 4,658 hold buffers (4,666) and less power than r12's
 116.3 mW at TT (117.5 mW, of which 17.4 mW in the clock).
 
+Since release 1.2 the hand-off SDC views load both corners and read the SDC
+after the final SPEF (commit 050905e), so their port delays count from the
+register that the final stage chooses on the extracted layout. Runs r17 and
+x07 (record `runs/r17_x07_handoff_sdc_reference.rst`) built release 1.2's
+databases again on fresh clones (`make gds`, equal SHA-1 from synthesis to
+`6_final.odb`) and wrote the views with the corrected scripts. The functional
+view's register now arrives within 0.15 ps of sign-off's at SS and FF (0.03
+ps at 16 lanes), against 23.6 ps at SS and 22.3 ps at FF at 32 lanes before.
+The 16-lane Liberty views did not change; the derivative's list the two setup
+groups of `core_rst_n` in the other order, with equal values, and are
+committed. `signoff run ... --release` on both builds with the files of main:
+`SIGNOFF PASS omsk_kvg: 30 passed; not applicable: frozen, antenna, levels,
+faults` and `SIGNOFF PASS omsk_kvg_x32: 30 passed; not applicable: frozen,
+antenna, levels, faults`, both `release: true`. Open: the shift views count
+from a register up to 3.0 ps later at FF than sign-off's, because with
+`scan_en` held at 1 the kit's clock-gate model passes no clock edge in
+OpenSTA and the gated registers leave the writer's mean; and one SDC serves
+both corners while sign-off takes another register at each corner.
+
 Releases 1.1 (commit 0f62e10, run r14) and 1.0 (commit b1485f2, runs r12 and
 r13) stay listed below; r10 and r11 are in their records.
 
@@ -114,7 +133,8 @@ omsk_kvg_x32: 29 passed; not applicable: frozen, antenna, levels, faults,
 record` with every own check passing, and repeated x05 (the same databases up
 to the global route, the same sign-off figures)
 (record `runs/r16_x06_release_1_2.rst`). x05, the third full pass on bf404dd,
-built the committed views; x04 had missed hold from input ports by 12.9 ps at
+built the layout of the committed views, whose Liberty views x07 wrote again
+with the SDC read after the final SPEF; x04 had missed hold from input ports by 12.9 ps at
 FF because the global route, the ECO and the final report read the SDC before
 their parasitics, and so counted the port budgets from another register than
 sign-off chooses; since bf404dd they read it after them (record
@@ -275,7 +295,7 @@ holds them as empty cells for the chip's merge to fill.
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
-| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r15 and rebuilt byte for byte by r16, release 1.2 (release 1.1's, from r14, are at 0f62e10); `handoff/omsk_kvg_x32/` the derivative's, from run x05, rebuilt by x06 |
+| `handoff/` | abstract LEF, Liberty at SS and FF and the pin order for the attention-core top, written by `make handoff` and `make floorplan` from run r15 and rebuilt byte for byte by r16 (release 1.2) and r17 (release 1.1's, from r14, are at 0f62e10); `handoff/omsk_kvg_x32/` the derivative's, written by run x07 from the layout of x05 and x06 |
 
 ## Tools
 
